@@ -32,8 +32,9 @@ Clocks and resets
 Each reset is sampled by a two-stage synchronizer of its own domain, which
 synchronizes both its assertion and its release. The domain enters reset on the
 second rising edge of its clock at which the input is seen low, and leaves it
-on the second rising edge at which the input is seen high. All flip-flops of the
-domain are then reset synchronously, in the same cycle. Because assertion is
+on the second rising edge at which the input is seen high. The top's
+registers are reset synchronously from that edge, and the partitions' registers
+from their reset registers, up to two edges later. Because assertion is
 synchronized too, no register samples an asynchronous edge, and every port of
 the domain changes only on a clock edge.
 
@@ -168,8 +169,10 @@ The slave has 8-bit addresses and 32-bit data, on ``axil_clk``. The ports are
 ``s_axil_rdata[31:0]``, ``_rresp[1:0]``, ``_rvalid`` and ``_rready``. There are
 no protection signals. Every response is OKAY.
 
-A write is taken when both its address and its data are valid, and one write
-and one read can be outstanding at a time. ``wstrb`` selects bytes of the
+The write address and the write data are each taken while no write response
+is waiting, in either order, and the write takes effect on the edge at which
+both have arrived. One write and one read can be outstanding at a time. Only
+addresses with bits 1:0 at zero are decoded. ``wstrb`` selects bytes of the
 staging registers and of CONTROL. Reads of unused addresses return 0, and
 writes to them or to read-only registers are ignored. If a read and a write of
 one register are taken in the same cycle, the read returns the value from
