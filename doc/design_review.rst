@@ -1,0 +1,160 @@
+Struma-BEV design review
+========================
+
+The plan was reviewed against the requirements before design work began, and
+again when later work changed the architecture (DR-11 to DR-14). Each finding
+below was shown with a concrete failing case. The fixes are part of the
+Struma-BEV specification, and the last column names the test or run in this
+repository that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The four coefficient registers of a sweep were written one at a time. A
+       tile whose first beat was accepted between the COS and SIN writes was
+       rotated by the torn set (0.866, 0), so a pillar at x = 480 (30 cells)
+       landed in row 0 instead of row 15. With a registered ``tready``, the
+       first beat of tile n+1 could also be accepted one cycle after the
+       ``tlast`` of tile n and overwrite its set before the lanes took it.
+     - Staging registers and a COMMIT that moves the whole set on one lite
+       edge. The committed set is copied on the tile's first accepted beat.
+       ``tready`` falls in the cycle after ``tlast`` and stays low until that
+       tile's scatter has issued its last read. A COMMIT on the first beat's
+       edge applies to the next tile.
+     - bench ``test=commit``
+   * - DR-2
+     - high
+     - The 128-cycle clear after ``rst_n`` did not hold back the first
+       scatter. A first tile of up to about 35 groups scattered during the
+       clear, so an update written at cycle 50 was zeroed at cycle 103, and
+       the clear and an update claimed one write port in the same cycle.
+     - The clear counts as the drain of tile -1, and the first scatter waits
+       for it.
+     - bench ``test=reset_first_tile``
+   * - DR-3
+     - high
+     - The kit's Verilog models of the three macros OR new data into the old
+       word, and the register file's model is single-port with pins that its
+       LEF lacks. A pad pillar of tile 2 read back a valid position of tile 1,
+       the drain's zero write cleared nothing, and a missing forward could not
+       show as an unknown.
+     - The project's own behavioral models behind the wrappers, with the
+       Liberty's pin names, plain overwrite, the write mask at all ones and an
+       unknown word on a read of the word written on the same edge. The kit's
+       models are not used.
+     - ``tests/unit/grid``, bench ``test=random`` and the mutant run
+   * - DR-4
+     - medium
+     - The read-to-write latency is 12 cycles without conflicts, but when all
+       eight pipes send to one bank the last update waits 7 more (19), and
+       with full FIFOs it exceeds 100 cycles.
+     - None possible in an arbiter. The 16-cycle requirement is read as the
+       uncontended pipeline depth, and the specification states the worst
+       case under conflicts.
+     - ``tests/latency``
+   * - DR-5
+     - high
+     - At 8 banks a cell's four words sit two to a macro, so a beat needed two
+       read cycles and the drain took 512 cycles, for a tile period of about
+       782 against the goal of 660.
+     - Each cell is read over two cycles and consecutive beats overlap, so
+       each bank reads on two cycles of four and 256 beats take about 256
+       cycles.
+     - bench ``test=workload``, figure ``tile_cycles``
+   * - DR-6
+     - high
+     - The drain zeroed each word as soon as it read it, and a ``tready``
+       stall takes about 2 cycles to reach the grid through the registered
+       boundary. The four beats already read were lost on every stall.
+     - A word is cleared only after its beat is accepted (``drain_accept``),
+       and a stall makes the drain read again from the oldest beat not yet
+       accepted.
+     - bench ``test=drain_stall``
+   * - DR-7
+     - high
+     - The reset synchronizers were scan flip-flops without a reset, so
+       ``tready`` and the AXI4-Lite readies stayed high for about three cycles
+       after reset was asserted. Three beats, or a write and its response,
+       were accepted and then lost.
+     - Dedicated synchronizer flip-flops off the scan chains, whose registered
+       output gates the ready and valid of every port of the domain (see also
+       DR-11).
+     - bench ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``
+   * - DR-8
+     - high
+     - The two sweep-buffer SRAMs stacked on the lane's east edge need
+       84 + 42 = 126 um, 130 um with halos, of a 107 um lane.
+     - Feature SRAM on the east edge with pins west, position SRAM mirrored on
+       the northern part of the west edge with pins east, lane ports on the
+       rest of the west edge and on the south edge.
+     - placement of ``bev_lane`` and the floorplan check
+   * - DR-9
+     - high
+     - Sixteen macros in one row of the 174 um grid left gaps of about 5 um,
+       1 um of rows after halos, for about 200 um2 of logic per bank, and
+       about 284 nets through each gap against 243 tracks.
+     - Two rows of eight macros, each row four mirrored pairs around gaps of
+       about 27 um, each gap serving the bank above and the bank below, and the
+       crossbar on M5 and M6 over the macros.
+     - global route of ``bev_grid`` and its congestion map
+   * - DR-10
+     - medium
+     - A 4 um east strip offers 324 um2 beside the grid's drain edge against
+       about 415 um2 of output skid buffer before clock buffers and taps.
+     - East strip of 12 um, die about 198 x 315 um (1.59 to 1).
+     - top placement
+   * - DR-11
+     - high
+     - With asynchronous assertion, the reset could reach the synchronous
+       resets of the 272 committed coefficient bits in mid-cycle and clear
+       some on one edge and the rest on the next, a torn set seen by the
+       running core domain. An asynchronous fall of ``m_axis_bev_tvalid``
+       could also land in the backbone's setup window.
+     - Each synchronizer samples assertion as well as release with two plain
+       flip-flops. The domain enters reset on the second edge at which the
+       input is seen low, ports are gated from the registered reset, and the
+       minimum length is 8 cycles of the domain's clock.
+     - bench ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``
+   * - DR-12
+     - high
+     - The plan left the sign of positions open. The code 0x3FFF is -1/16
+       cell when signed and 1023.9 cells when unsigned, so a DMA and a block
+       that read it differently drop pillars behind the vehicle or put them in
+       the wrong cells.
+     - Positions are two's complement, ego-centred, -512 to +511.9375 cells,
+       and the integration notes require the DMA to produce that format.
+     - bench ``test=positions`` (0x1FFF, 0x2000, 0x3FFF)
+   * - DR-13
+     - high
+     - Drain beats carried no identity. After a refused beat, a beat already
+       in flight behind it could be accepted, so the output ran 3, 4, 6, 5, 6.
+     - Each drain beat carries its 8-bit number. The top accepts only the next
+       expected number, discards the rest, and returns ``drain_accept`` for
+       accepted beats only.
+     - bench ``test=drain_stall`` and ``test=random``
+   * - DR-14
+     - medium
+     - With a minimum input delay of 0 ns against the top's clock latency,
+       each of the 514 load inputs needed a hold buffer at its first register.
+       Raising the hold uncertainty to 10 ps would then have sent the ECO to
+       the same paths, more than the 3% of the top's instances (about 270)
+       that it may change.
+     - The load input registers are clocked from an early tap of the top's
+       tree, and the latency rises over the following ingress stages. Hold on
+       those stages is repaired against 10 ps in the base layout.
+     - top layout hold report
+
+The following were recomputed and found sound: the beat and word layout, the
+rotation arithmetic and cell index, one level of forwarding for two and three
+consecutive hits, the bank loop (about 550 of 970 ps at SS in LVT), 384 load
+beats, a tile period of about 648 cycles with the fixes, the pin counts per
+edge, the channel tracks (about 215 load wires against 364 tracks), the split
+of the IR drop, the 24 scan chains and the cell totals.

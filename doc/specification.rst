@@ -1,0 +1,905 @@
+Struma-BEV specification
+========================
+
+Struma-BEV merges four lidar sweeps into one bird's-eye-view grid, one tile of
+32 x 16 cells at a time. The NPU's DMA streams the pillars of a tile in, four
+lane partitions rotate and translate each sweep into the tile's frame, and the
+grid partition keeps the channel-wise maximum of every cell for each sweep.
+The finished tile streams out to the backbone while the next tile loads. The
+block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 24 SRAM macros
+and about 113,000 placed cells.
+
+What you can see at the ports and registers is given in the Struma-BEV
+interface.
+
+Levels and partitions
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimate
+     - Macros
+   * - top
+     - ``struma_bev``
+     - 1
+     - 9,000 cells of its own
+     - none of its own
+   * - lane partition
+     - ``bev_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000 cells
+     - ``fakeram_256x128`` (features), ``fakeram_256x64`` (positions)
+   * - grid partition
+     - ``bev_grid``
+     - ``u_grid``
+     - 24,000 cells
+     - 16 x ``fakeregfile_128x64``
+
+Each partition is hardened once and placed as a macro. The lane is placed
+four times, so the design has about 53,000 unique cells and 113,000 placed.
+Lane s serves sweep s.
+
+Size
+~~~~
+
+The parameter that moves the size most is ``NUM_BANKS`` of ``bev_grid``. It is
+8, and the trial synthesis decides whether it stays there. Both 8 and 4 use the
+same sixteen macros. At 4 banks the scatter floor doubles to 512 cycles and the
+steady tile period rises to about 904 cycles, above the goal of 660 (see Tile
+period), so 4 banks is taken only if the first synthesis at 8 banks does not fit the
+grid outline at 56% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - First synthesis (cells)
+   * - ``bev_lane``
+     - 20,000
+     - to be filled from the first synthesis run
+   * - ``bev_grid`` at 8 banks
+     - 24,000
+     - to be filled from the first synthesis run
+   * - ``struma_bev``, own cells
+     - 9,000
+     - to be filled from the first synthesis run
+
+Measured figure: see runs/.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 5 ps (10 ps in the ECO)
+     - every flip-flop but the AXI4-Lite registers
+   * - ``lite_clk``
+     - ``axil_clk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 5 ps (10 ps in the ECO)
+     - AXI4-Lite slave and the staging and committed coefficient registers,
+       in the top only
+
+``lite_clk`` is made outside the block by dividing ``core_clk`` by two, and its
+rising edges coincide with every other rising edge of ``clk`` at the block's
+pins. The constraints declare it as a clock generated from ``core_clk``, so
+paths between the two domains are timed as synchronous, with one core period
+in each direction, and need no synchronizer. The partitions see ``core_clk``
+alone.
+
+The modes are func and shift. In shift, ``scan_en`` is 1 by case analysis and
+both clocks run at 100 MHz. Every mode is timed at SS for setup and at SS and
+FF for hold, with 5% on-chip variation.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axil_rst_n`` the lite domain. Each
+passes through a reset synchronizer of its own domain in the top, made of two
+plain flip-flops that are on no scan chain. The synchronizer samples the
+assertion of its input as well as the release. The domain enters reset on the
+second clock edge at which the input is seen low and leaves it on the second
+edge at which it is seen high.
+
+Assertion is synchronized for two reasons. The committed coefficient set is
+272 flip-flops with synchronous reset, and an asynchronous assertion reaching
+them in the middle of a lite cycle could clear some of them on one edge and the
+rest on the next, which the running core domain would copy as a torn set. An
+asynchronous fall of ``m_axis_bev_tvalid`` could also land in the backbone's
+setup window. With a synchronized assertion every register and every port of
+the domain changes only on its own clock edge.
+
+The top's own logic takes the synchronizer output directly, and the top
+re-registers the core reset once for each partition, so the partitions enter
+and leave reset one core cycle after the top. The ready and valid outputs of
+every port are gated by the synchronizer output, so no handshake completes in a
+cycle in which the domain is in reset.
+
+Flip-flops with a reset value reset synchronously, since the ASAP7 scan
+flip-flops have no asynchronous reset. Data registers whose contents are
+qualified by a valid flag have no reset. Where a flip-flop with a reset value
+sits behind a clock gate, the gate is enabled while its domain is in reset,
+because the flip-flop would otherwise miss its synchronous reset.
+
+The minimum length of each reset is 8 cycles of its own clock. The input is
+asynchronous, so one edge can be lost in sampling, and the synchronizer output
+is then low for at least 7 cycles. The partitions see the same 7 cycles one
+edge later. A gated flip-flop loses one more edge while its clock gate opens
+and still sees 6 reset edges, where one clears it. A shorter pulse is outside
+this specification. One of a cycle or two can reset the ungated flip-flops and
+miss the gated ones.
+
+A reset of one domain alone leaves the other running. The effect of each reset
+on its own domain and what the other domain sees meanwhile are tabled in the
+Struma-BEV interface, section Clocks and resets. In short, ``rst_n`` discards
+every tile in flight and starts the grid clear, the coefficient registers keep
+their values, and an AXI4-Lite read of a counter or of STATUS returns 0 while
+the core domain is in reset. ``axil_rst_n`` sets the staging and committed sets to
+the identity rotation on one ``axil_clk`` edge, and a tile that starts
+meanwhile takes those reset values.
+
+Tile format and phases
+----------------------
+
+A tile is 3G beats of 512 bits for G pillar groups (1 to 128). Beat 3g carries
+the positions of pillars 4g to 4g+3 of each sweep, and beats 3g+1 and 3g+2
+their features. The bit layout and the outcome of a malformed tile are given in
+the Struma-BEV interface, section Load stream. A full tile of 512 pillars a
+sweep is 384 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles, full tile without conflicts
+   * - load
+     - 3G beats into the four sweep buffers
+     - 384
+   * - scatter
+     - 2G reads of each sweep buffer, eight updates a cycle into the grid
+     - 256
+   * - drain
+     - 256 beats out, grid words cleared after each beat is accepted
+     - 256, overlapped with the next load
+
+Load and scatter share the single-port sweep buffers, so they never overlap in
+a lane. ``s_axis_load_tready`` falls in the cycle after a ``tlast`` handshake
+and rises once the scatter of that tile has issued its last read. Tile n+1
+scatters when its load is complete and the drain of tile n has ended.
+
+Tile period
+~~~~~~~~~~~
+
+The steady tile period is the interval between the first accepted beats of two
+consecutive tiles, on full tiles without bank conflicts and without a stall on
+either stream. Load and scatter run one after the other in each lane, and the
+drain of the previous tile runs under the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - load of the tile, 3 x 128 beats
+     - 384
+   * - last beat through the ingress registers into the sweep buffers, and
+       ``ctl_start`` to the lanes
+     - about 4
+   * - scatter reads, 2 x 128
+     - 256
+   * - ``ctl_reads_done`` to the sequencer, ``s_axis_load_tready`` register,
+       first beat of the next tile accepted
+     - about 4
+   * - period
+     - about 648
+
+The goal is at most 660 cycles, which leaves about 12 cycles for the hand-offs
+that this estimate does not see. The drain does not lie on this path. It can
+start about 16 cycles after the last scatter read (12 cycles of pipeline and the
+``ctl_done`` and ``ctl_lanes_done`` pulses) and takes 256 cycles and the 3-cycle
+accept loop, so it ends about 275 cycles after the last read. The next scatter
+cannot start before about 392 cycles after it (4 + 384 + 4), so the backbone can
+stall the output stream for about 115 cycles in each tile without lengthening
+the period.
+
+The workload run of the testbench prints ``FIGURE tile_cycles N``, the largest
+such interval in its steady part. Measured figure: see runs/.
+
+After ``rst_n`` the grid clears all its words in 128 cycles. The clear counts as
+the drain of tile -1, so the first scatter waits for it. The first load
+overlaps it.
+
+Lane partition
+--------------
+
+Load writer
+~~~~~~~~~~~
+
+Word k of each sweep buffer holds pillars 2k and 2k+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word
+     - Bits
+     - Content
+     - Written from
+   * - feature, 256 x 128
+     - 2g
+     - 63:0, 127:64
+     - features of pillars 4g, 4g+1
+     - beat 3g+1, whole slice
+   * - feature
+     - 2g+1
+     - 63:0, 127:64
+     - features of pillars 4g+2, 4g+3
+     - beat 3g+2, whole slice
+   * - position, 256 x 64
+     - 2g
+     - 31:0, 63:32
+     - positions of pillars 4g, 4g+1
+     - beat 3g, slice bits 63:0
+   * - position
+     - 2g+1
+     - 31:0, 63:32
+     - positions of pillars 4g+2, 4g+3
+     - beat 3g, slice bits 127:64, held one cycle
+
+The writer writes word 2g of the position buffer in the cycle of beat 3g and
+holds word 2g+1 for the next cycle, which the feature beat leaves free in the
+position buffer. The lane counts its beats from ``load_last`` to
+``load_last``.
+
+Scatter reader and rotation pipes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``ctl_start`` the lane copies ``coef_cos``, ``coef_sin``, ``coef_tx`` and
+``coef_ty`` into its own registers and reads words 0 to 2G-1 of both sweep
+buffers, one word of each per cycle. Pillar 2k goes to pipe 0 and pillar 2k+1
+to pipe 1. Pipe p of lane s drives update stream 2s+p of the grid, and the
+stream's sweep slot is s. The pillars in flight are turned by the copy taken at
+``ctl_start``, never by the next tile's set.
+
+A pipe has five stages: an input register, two multiply stages, the sum, and
+the cell index with its bounds check. A pillar with valid = 0, or whose column
+or row falls outside the tile, is dropped and counted on ``ctl_dropped``.
+
+Each pipe ends in an output FIFO of 8 entries. The reader issues a read only
+while the free entries of both FIFOs exceed the reads in flight (up to 6: the
+SRAM read and the five pipe stages), so the pipes never stall. A FIFO sends an
+update to the ``upd_`` port register while the stream holds a credit.
+
+Rotation arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+Every quantity is two's complement. Positions x and y are 14 bits in 1/16 cell,
+centred on the ego vehicle (-512 to +511.9375 cells on each axis). ``cos`` and
+``sin`` are Q1.14 in 16 bits, and ``tx`` and ``ty`` are 18 bits in 1/16 cell.
+
+.. code-block:: text
+
+   u_full = cos * x - sin * y + tx * 2^14      34-bit signed, exact
+   v_full = sin * x + cos * y + ty * 2^14      34-bit signed, exact
+   col    = u_full >>> 18                      arithmetic shift, so floor
+   row    = v_full >>> 18
+
+The pillar is kept when it is valid, 0 <= col <= 31 and 0 <= row <= 15. It then
+updates cell = 32 * row + col (9 bits). Nothing is rounded, so the reference
+model and the RTL agree bit for bit.
+
+You can check the reference model and the RTL against a worked example. It
+uses a rotation of 30 degrees (cos = 14189 = 0x376D, sin = 8192 = 0x2000),
+tx = -128 (-8 cells, 0x3FF80) and ty = 64 (4 cells, 0x00040), for the pillar
+x = 480 (30 cells, 0x01E0), y = -100 (-6.25 cells, 0x3F9C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - u
+     - v
+   * - ``cos * x``, ``sin * x``
+     - 6,810,720
+     - 3,932,160
+   * - ``-sin * y``, ``cos * y``
+     - 819,200
+     - -1,418,900
+   * - ``tx * 2^14``, ``ty * 2^14``
+     - -2,097,152
+     - 1,048,576
+   * - sum
+     - 5,532,768 (0x546C60)
+     - 3,561,836 (0x36596C)
+   * - ``>>> 18``
+     - col 21
+     - row 13
+
+The pillar updates cell 32 * 13 + 21 = 437. Had the pillar been at x = -1
+(0x3FFF), y = 0 with the identity set, u_full would be -16,384 and col -1, and the
+pillar would be dropped. Reading the same code as unsigned would give col 1023,
+also dropped, which is why the testbench adds a translation that brings the
+signed reading into the tile (see the Struma-BEV integration notes, section
+Positions).
+
+Grid partition
+--------------
+
+Input FIFOs and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight streams lands in an input FIFO of ``UPD_FIFO_DEPTH`` (8)
+entries, which is the input register of the port. The grid returns a credit, a
+one-cycle pulse on ``upd_credit``, for each entry that the crossbar takes. The
+credit loop is 5 cycles long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - t
+     - the lane's ``upd_`` register holds the update, the credit is spent
+   * - t+1
+     - the update is in the grid's input FIFO
+   * - t+2
+     - the crossbar takes it and the credit register pulses
+   * - t+3
+     - the credit is in the lane's input register
+   * - t+4
+     - the lane's credit count rises
+   * - t+5
+     - the lane can send again with that credit
+
+A depth of 5 is enough for one update a cycle on a stream that never waits. The
+three further entries hold updates that wait for a bank before the lane has to
+hold back.
+
+Crossbar and banks
+~~~~~~~~~~~~~~~~~~
+
+The crossbar sends an update to bank ``cell mod NUM_BANKS``. Each bank has a
+round-robin arbiter over the eight streams and takes one update a cycle, so
+eight updates a cycle pass when no two target one bank. A cycle in which an
+update waits because another stream won its bank is counted in CONFLICTS.
+
+A bank keeps one 64-bit word for each of its cells and each sweep slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Macros per bank
+     - Macro of slot
+     - Word address
+   * - 8
+     - 2
+     - slots 0, 1 in the first, 2, 3 in the second
+     - {cell / 8, slot[0]}
+   * - 4
+     - 4
+     - one per slot
+     - cell / 4
+
+For the worked example above, cell 437 from sweep 2 goes to bank 5 and, at 8
+banks, to the second macro at address {54, 0} = 108.
+
+Read-modify-write and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update that wins at edge e is read from its macro at edge e+1, and the
+channel-wise maximum of the stored word and the update is written back at edge
+e+2. The macro returns an unknown word when a read and a write of the same word
+fall on one edge. A second update to the same word that wins at e+1 reads at
+e+2, the edge on which the first one writes. It therefore takes the maximum
+being written at e+2 from a forwarding register instead of the SRAM output. The
+loop from the forwarding register through the eight byte compares and back is
+one cycle long, and it is estimated at about 550 ps of the 970 ps at SS in
+LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hits on one word
+     - Source of the stored value
+   * - one
+     - SRAM
+   * - two on consecutive cycles
+     - the second takes the first's maximum from the forwarding register
+   * - three on consecutive cycles
+     - the second takes the first's, the third the second's, which already
+       holds the first
+   * - two with one idle cycle between them
+     - SRAM, because the first write is one edge older than the read
+
+One level of forwarding is therefore enough. Both streams of one lane carry the
+same slot, so two pillars of one sweep in one cell in one cycle meet in the
+same bank and are taken in turn.
+
+Drain
+~~~~~
+
+The drain starts once ``ctl_lanes_done`` has arrived and the FIFOs and banks are
+empty. Beat j carries cells 2j and 2j+1, which sit in different banks. At 8
+banks a cell needs two reads from each of its two macros, so each cell is read
+over two cycles and consecutive beats overlap. Beats j to j+3 use the four
+bank pairs in turn, each pair reads on two cycles out of four, and the drain
+sends one beat a cycle. At 4 banks a cell is read in one cycle from its four
+macros, and each bank pair reads on every other cycle.
+
+Each beat leaves the grid with its number on ``drain_beat``. The top accepts a
+beat only when it carries the next number that the top expects and the output
+buffer has room, and returns ``drain_accept`` for accepted beats only. The
+handshake loop and its timing are given in the Struma-BEV interface, section
+Partition ports. When the accept for a beat is missing three cycles after it
+was sent, the grid sends that beat again and every beat after it. Without the
+number, a beat sent after a refused one could be accepted ahead of it (beats 3,
+4, 6, 5, 6).
+
+A beat's words are cleared, by writing zero through the write port, only after
+its accept arrives. A replayed beat is therefore read from words that still hold
+their data. Clears use the write port and drain reads the read port. The next
+scatter does not start before the drain has ended, so a clear never meets an
+update.
+
+``ctl_drain_done`` pulses when the last beat of the tile has been accepted and
+its words cleared. After ``rst_n`` the grid writes zero to all 128 words of every
+macro in 128 cycles and pulses ``ctl_drain_done`` once at the end. The
+sequencer treats this as the drain of tile -1.
+
+Read-to-write latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, sweep-buffer read to grid write
+     - Cycles
+   * - SRAM read
+     - 1
+   * - rotation pipe
+     - 5
+   * - lane output FIFO and port register
+     - 2
+   * - grid input FIFO
+     - 1
+   * - crossbar
+     - 1
+   * - bank read, then maximum and write
+     - 2
+   * - total
+     - 12
+
+The requirement of at most 16 cycles is read as the depth of this pipeline for
+an update that meets no conflict, and 12 meets it. No arbiter can bound the
+latency under conflicts. When all eight streams send to one bank in one cycle,
+the last waits 7 cycles more, for 19. When the streams keep aiming at one bank
+until the FIFOs are full, each stream is served once in 8 cycles and an update
+can queue behind about 15 others in the lane and grid FIFOs, for roughly
+8 x 15 + 12 = 132 cycles. The latency test prints the figure on conflict-free
+tiles and on tiles with the worst conflicts.
+
+Top
+---
+
+The load ingress is a registered skid buffer on ``s_axis_load`` followed by a
+register stage for each lane's 130-bit slice (data, valid and last). The
+sequencer counts beats, raises and lowers ``s_axis_load_tready``, pulses
+``ctl_start`` with ``ctl_groups`` when a tile's load is complete and the
+previous drain has ended, and collects ``ctl_reads_done``, ``ctl_done`` and
+``ctl_drain_done``.
+
+Software writes a whole coefficient set into the staging registers and then
+writes COMMIT, which moves all 16 registers (272 bits) into the committed set
+on one ``axil_clk`` edge. On the edge that accepts a tile's first beat, the top
+copies the committed set into core-domain registers and drives it to the lanes
+on ``coef_``, and counts the set in SETS. A COMMIT on that same edge is not
+seen by the copy and applies to the next tile. Each copy stays stable until the
+lanes take it at ``ctl_start``. The next copy is made on the first beat of the
+following tile, and ``s_axis_load_tready`` keeps that beat out until the
+scatter, which begins with ``ctl_start``, has issued its last read.
+
+The output skid buffer on ``m_axis_bev`` has two entries of 514 bits (data,
+last and valid), 1,028 scan flip-flops. It accepts a drain beat when it has
+room, so the drain runs at one beat a cycle while ``m_axis_bev_tready`` is
+high.
+
+The top also holds the AXI4-Lite slave and its registers, the counters, the
+two reset synchronizers and the reset registers of the partitions.
+
+Timing budgets
+--------------
+
+Every port of the top lands in a register or leaves from one. The external
+delays below are taken from the requirements, and the time left inside holds
+the clock latency to the port register, its clock-to-q or setup, and the wire
+to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay, max and min
+     - Left inside
+   * - ``s_axis_load_*``, both directions
+     - ``core_clk``
+     - 500 ps, 0 ps
+     - 1000 - 500 - 30 = 470 ps
+   * - ``m_axis_bev_*``, both directions
+     - ``core_clk``
+     - 400 ps, 0 ps
+     - 1000 - 400 - 30 = 570 ps
+   * - ``s_axil_*``, both directions
+     - ``lite_clk``
+     - 1.0 ns, 0 ns
+     - 2000 - 1000 - 60 = 940 ps
+
+Partition ports are registered on both sides, so inside a partition a port path
+is only clock-to-q plus wire, or wire plus setup. Each partition is therefore
+given 60% of the period outside. That share holds the register at the other end
+and the top's wire between them, which is up to about 150 um long for the load
+slices of ``u_lane1`` and ``u_lane3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Input delay, max and min
+     - Output delay, max and min
+     - Left inside
+   * - func, ``core_clk``
+     - 600 ps, 0 ps
+     - 600 ps, 0 ps
+     - 1000 - 600 - 30 = 370 ps
+   * - shift
+     - 6.0 ns, 0 ns
+     - 6.0 ns, 0 ns
+     - 10000 - 6000 - 30 = 3970 ps
+
+The partition budgets are a means of closing each partition alone. The flat
+timing of the top, with each partition's own clock latency, is the check that
+counts.
+
+Load inputs and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The 514 load inputs (``s_axis_load_tdata``, ``_tvalid`` and ``_tlast``) have a
+minimum input delay of 0 ns against the top's clock latency, and they must meet
+hold at their first register without hold buffers. The top's clock tree
+therefore clocks the load input registers from an early tap, and the latency
+rises over the following ingress stages to that of the rest of the core tree.
+Hold on these register-to-register paths is repaired in the base layout against
+10 ps of hold uncertainty, the ECO's figure, so that the ECO does not touch
+them.
+
+Floorplan
+---------
+
+In ASAP7, M7 is vertical and M8 and M9 carry power, so the top has no
+horizontal signal layer over a partition. The top's east-west wires run only in
+the strips and channels, and its north-south wires may cross the partitions on
+M7. The floorplan follows from this.
+
+The die stands upright, about 1.6 times as tall as it is wide, so the two
+512-bit streams get the long edges. A west strip runs the full height and holds
+the load ingress, the sequencer, the AXI4-Lite slave and the synchronizers. An
+east strip holds the output skid buffer beside the grid's drain edge. Between
+the strips, from north to south, stand ``u_lane0`` and ``u_lane1`` side by side
+in orientation R0, a channel, ``u_grid``, a second channel, and ``u_lane2`` and
+``u_lane3`` mirrored about the x axis (MX), so that every lane's update edge
+faces the grid. A 10 um gap separates the two lanes of each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Derivation
+   * - ``bev_lane``
+     - 82
+     - 107
+     - 56% utilization, see below
+   * - ``bev_grid``
+     - 174
+     - 81
+     - 4 x (8.36 + 27 + 8.36) wide, two rows of 33.6 um macros and 13.8 um of
+       rows
+   * - west strip
+     - 12
+     - 315
+     -
+   * - east strip
+     - 12
+     - 315
+     - skid buffer, about 415 um2 beside the 81 um drain edge
+   * - channels
+     - 174
+     - 10
+     - at most 10 um
+   * - gap between lanes
+     - 10
+     - 107
+     -
+   * - die
+     - 12 + 82 + 10 + 82 + 12 = 198
+     - 107 + 10 + 81 + 10 + 107 = 315
+     - 315 / 198 = 1.59
+
+These are estimates, to be replaced by figures from the first synthesis.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is taken as standard cells, taps and macros over the core area at
+placement, and it is 56% in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um2)
+     - ``bev_lane``
+     - ``bev_grid``
+   * - core
+     - 82 x 107 = 8,774
+     - 174 x 81 = 14,094
+   * - 56% of the core
+     - 4,913
+     - 7,893
+   * - macros
+     - 16.72 x 84 + 16.72 x 42 = 2,107
+     - 16 x 8.36 x 33.6 = 4,494
+   * - left for cells and taps
+     - 2,807
+     - 3,399
+   * - estimated cells
+     - 20,000
+     - 24,000
+   * - area per cell
+     - 0.140
+     - 0.142
+
+The outlines hold when a cell averages about 0.14 um2 with its share of taps.
+The first synthesis gives the real figure, and the outlines are resized to it.
+
+The east strip is 12 um wide because a strip of 4 um, with 4 x 81 = 324 um2
+beside the drain edge, cannot hold the 1,028 scan flip-flops of the output
+buffer, about 415 um2 before clock buffers and taps. At 12 um it offers
+972 um2.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros have their pins on the west edge in orientation R0.
+
+In each lane the feature SRAM (16.72 x 84 um) stands against the east edge in
+R0 with its pins facing west. The position SRAM (16.72 x 42 um) is mirrored
+(MY) against the northern part of the west edge with its pins facing east.
+Stacked on one edge they would need 84 + 42 = 126 um, 130 um with halos, of a
+107 um lane.
+
+The grid has two rows of eight macros. Each row is four pairs of a mirrored
+(MY) and an unmirrored (R0) macro with their pins facing a gap of about 27 um,
+and each gap holds the logic of the bank above and the bank below it. The
+macros block M1 to M4 only, so the crossbar runs east and west on M5 and M6
+over them. One row of sixteen would leave gaps of about 5 um, about 1 um of
+rows after halos, for about 200 um2 of logic per bank.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins
+   * - ``struma_bev``
+     - west
+     - ``s_axis_load_*``, ``clk``, ``rst_n``
+     - 517
+   * - ``struma_bev``
+     - east
+     - ``m_axis_bev_*``
+     - 515
+   * - ``struma_bev``
+     - north, west end
+     - ``s_axil_*``, ``axil_clk``, ``axil_rst_n``
+     - 100
+   * - ``struma_bev``
+     - south, west end
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 49
+   * - ``bev_lane``
+     - west, southern part
+     - ``load_``, ``coef_``, ``ctl_``, ``clk``, ``rst_n``, scan
+     - 222
+   * - ``bev_lane``
+     - south
+     - ``upd_``
+     - 150
+   * - ``bev_grid``
+     - north
+     - streams 0 to 3 and their credits
+     - 300
+   * - ``bev_grid``
+     - south
+     - streams 4 to 7 and their credits
+     - 300
+   * - ``bev_grid``
+     - east
+     - ``drain_``
+     - 523
+   * - ``bev_grid``
+     - west
+     - ``ctl_``, ``clk``, ``rst_n``, scan
+     - 14
+
+The lane's west edge has about 63 um below the position SRAM and its halo, or
+about 1,300 M4 tracks at 0.048 um, for 222 pins. The grid's east edge is the
+densest at 523 pins in 81 um (0.155 um a pin), so its pins are spread over M4
+and M6. The grid's stream pins face the ``upd_`` pins of their lanes across the
+channel, so the 600 update wires cross each channel in 10 um on the vertical
+layers.
+
+The loads of ``u_lane1`` and ``u_lane3``, about 215 wires each, run east in the
+channel next to the grid and turn north or south into the gap between the
+lanes. A 10 um channel has 208 tracks on M4 and 156 on M6, 364 in all, so the
+load wires take about 60% of them. The gap has the same count on M5 and M7.
+
+Clock tree
+----------
+
+Each partition builds its own tree. The SRAM clock pins are balanced on the
+register tree, and the clock wires run on M5. The top's core tree balances its
+registers against the insertion delay given by each partition's timing view,
+except the load input registers, which take the early tap described under
+Timing budgets. The lite tree is balanced against the core tree at the
+registers where the domains meet. Every tree meets 100 ps of transition at the
+slow corner from the first pass, because the trees are frozen for the ECO.
+
+Clock gates (``ICGx1`` behind the ``clock_gate`` wrapper) stop the rotation
+pipes, the load writer, the bank logic, the drain and the top's datapath when
+they are idle. Their test enable is ``scan_en``.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps and their supply pins on M6,
+and route signals on M1 to M6. The top adds M7 straps where its M8 and M9 mesh
+drops to the partitions' pins, and routes signals up to M7. The top is fed at
+points on M9 that stand for the NPU's supply, not over every strap.
+
+Static IR drop is within 3% per rail. A partition's straps carry only its own
+current, while the top's mesh carries the current of every partition from the
+feed points, so the top takes the larger share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the drop
+     - At 0.63 V
+   * - each partition
+     - 1.0%
+     - 6.3 mV
+   * - top
+     - 2.0%
+     - 12.6 mV
+   * - total, per rail
+     - 3.0%
+     - 18.9 mV
+
+The analysis takes 1.8 mW for each ``fakeregfile_128x64`` (28.8 mW in the
+grid) and 2.5 mW for each sweep-buffer macro (5.0 mW in each lane), 48.8 mW of
+macro power in all. The standard cells take the activity of the testbench's
+workload run. Measured figure: see runs/.
+
+Scan
+----
+
+Every flip-flop but the four of the reset synchronizers is a scan flip-flop.
+No chain leaves its clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+   * - each ``bev_lane``
+     - 4
+     - ``core_clk``
+   * - ``bev_grid``
+     - 4
+     - ``core_clk``
+   * - ``struma_bev``, own flip-flops
+     - 3
+     - ``core_clk``
+   * - ``struma_bev``, own flip-flops
+     - 1
+     - ``lite_clk``
+   * - total
+     - 24
+     -
+
+The chain numbers at the ports are given in the Struma-BEV interface, section
+Scan. A shift simulation runs through every chain.
+
+Threshold voltage
+-----------------
+
+LVT is the default. SLVT is held to 32% of the cells of each level and is
+spent mostly on the rotation products and the bank's forwarding loop.
+Measured figure: see runs/.
+
+ECO revision
+------------
+
+Two revisions are delivered. The base revision closes with the figures in the
+first column, and the ECO, a script on the base database, raises the margin for
+aging that automotive qualification asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Base
+     - ECO
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - max transition on signal nets
+     - 140 ps
+     - 100 ps
+   * - setup WNS at SS
+     - 0 or better
+     - 0 or better
+   * - instances added, resized or moved
+     -
+     - at most 3% of each level
+   * - hold-buffer area
+     -
+     - at most 10% of cell area in each partition, 8% in the top
+
+The RTL, macros, pins, power grid and clock tree are frozen. At the estimates,
+3% is about 600 instances in a lane, 720 in the grid and 270 in the top. The
+base layout leaves room near hold-critical endpoints for the buffers that the
+ECO adds. Setup WNS, worst hold slack and hold-buffer area before and after the
+ECO are tabled with the run records. Measured figure: see runs/.
+
+Verification
+------------
+
+A reference model computes the output of every tile from this specification.
+The top-level testbench checks every output beat against it, with random tiles
+that include bank conflicts and same-cell hits, back-pressure on both streams,
+partial and malformed tiles, coefficient writes during traffic, and each reset
+alone and both together in mid-traffic, at their minimum length, with an access
+in the first cycle after release. The workload run measures the tile period and
+gives the activity for power, and the latency test measures the read-to-write
+latency. The cases that each test covers are listed in the Struma-BEV design
+review.
