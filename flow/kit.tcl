@@ -1,0 +1,96 @@
+# ASAP7 views for one corner
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set level $::env(LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+
+# Partitions route up to M6 under the top, which routes up to M7. M1 is left
+# to the cells' own pins.
+set routing_layers [dict get {bev_lane M2-M6 bev_grid M2-M6 struma_bev M2-M7} $level]
+set partition_names {bev_lane bev_grid}
+
+# Keep rows and cells this far from every macro and partition
+set halo 2.0
+
+proc read_kit_lef {} {
+  global platform macro_names
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# Read every flavour, because synthesis may mix them. The macros have typical
+# views only, so that file stands in at every corner.
+proc read_kit_liberty {corner} {
+  global platform macro_names
+  set nldm $platform/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach file [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+        read_liberty $file
+      }
+    }
+  }
+  foreach macro $macro_names {
+    read_liberty $nldm/$macro.lib
+  }
+}
+
+proc read_partition_views {corner} {
+  global partition_names
+  foreach partition $partition_names {
+    read_lef $::env(BUILD_DIR)/$partition/layout/$partition.lef
+  }
+  if {$corner ne ""} {
+    foreach partition $partition_names {
+      read_liberty $::env(BUILD_DIR)/$partition/layout/${partition}_$corner.lib
+    }
+  }
+}
+
+proc set_kit_rc {} {
+  global platform
+  source $platform/setRC.tcl
+
+  # The kit gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  # Clock wires run on M5, not at the kit's mean of all layers.
+  set_wire_rc -clock -layer M5
+}
+
+# Keep repair off the weak and the sequential cells that synthesis avoids
+proc set_kit_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+
+proc load_stage {stage} {
+  global layout_dir level corner
+  read_kit_lef
+  if {$level eq "struma_bev"} {
+    read_partition_views $corner
+  }
+  read_kit_liberty $corner
+  read_db $layout_dir/$stage.odb
+  read_sdc $::env(SDC)
+  set_kit_rc
+  set_kit_dont_use
+}
+
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  write_verilog $layout_dir/$stage.v
+  puts "saved $layout_dir/$stage.odb"
+}

@@ -1,0 +1,220 @@
+# Layout stages: floorplan, power grid, scan, placement, abstracts, pictures
+#
+# LAYOUT_EXE comes from tools/tools.mk. Each stage keeps a .sha of its
+# inputs, rewritten only when their content changes, and reruns only then.
+
+LAYOUT_THREADS ?= 8
+LAYOUT_CORNERS := SS FF TT
+LAYOUT_PARTITIONS := bev_lane bev_grid
+PICTURE_EXE ?= openroad
+
+layout_dir = build/$(1)/layout
+layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
+partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
+
+# Rewrite a stamp only when the hash of the named files changes
+define layout_stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "layout: $(1) changed"; fi
+endef
+
+# Run one layout script for a level: level, script, extra environment
+define run_layout
+	@echo "layout: $(1) $(2)"
+	@cd $(call layout_dir,$(1)) && env LEVEL=$(1) BUILD_DIR=$(abspath build) \
+		LAYOUT_DIR=$(abspath $(call layout_dir,$(1))) \
+		NETLIST=$(abspath build/$(1)/synth/synth.v) \
+		SDC=$(abspath constraints/$(1)_func.sdc) \
+		THREADS=$(LAYOUT_THREADS) $(3) \
+		$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
+		|| { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
+endef
+
+.PHONY: LAYOUT_FORCE
+LAYOUT_FORCE:
+
+.PRECIOUS: build/%/layout/1_floorplan.sha build/%/layout/2_power.sha build/%/layout/3_scan_swap.sha \
+	build/%/layout/4_global_place.sha build/%/layout/5_scan_stitch.sha build/%/layout/6_place.sha \
+	build/%/layout/1_floorplan.odb build/%/layout/2_power.odb build/%/layout/3_scan_swap.odb \
+	build/%/layout/4_global_place.odb build/%/layout/5_scan_stitch.odb build/%/layout/6_place.odb \
+	build/%/layout/abstract.sha
+
+# Floorplan: die, macros and pins
+build/%/layout/1_floorplan.sha: build/%/synth/synth.v LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/floorplan.tcl flow/$*.tcl \
+		$(if $(filter struma_bev,$*),$(partition_views)))
+
+build/struma_bev/layout/1_floorplan.sha: $(partition_views)
+
+build/%/layout/1_floorplan.odb: build/%/layout/1_floorplan.sha
+	$(call run_layout,$*,floorplan)
+
+# Taps and power grid
+build/%/layout/2_power.sha: build/%/layout/1_floorplan.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/power.tcl flow/power_partition.tcl flow/power_top.tcl)
+
+build/%/layout/2_power.odb: build/%/layout/2_power.sha
+	$(call run_layout,$*,power)
+
+# Scan flop swap
+build/%/layout/3_scan_swap.sha: build/%/layout/2_power.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/scan_swap.tcl)
+
+build/%/layout/3_scan_swap.odb: build/%/layout/3_scan_swap.sha
+	$(call run_layout,$*,scan_swap)
+
+# Global placement
+build/%/layout/4_global_place.sha: build/%/layout/3_scan_swap.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/global_place.tcl)
+
+build/%/layout/4_global_place.odb: build/%/layout/4_global_place.sha
+	$(call run_layout,$*,global_place)
+
+# Scan stitching by location
+build/%/layout/5_scan_stitch.sha: build/%/layout/4_global_place.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/scan_stitch.tcl)
+
+build/%/layout/5_scan_stitch.odb: build/%/layout/5_scan_stitch.sha
+	$(call run_layout,$*,scan_stitch)
+
+# Repair, detailed placement and the timing report
+build/%/layout/6_place.sha: build/%/layout/5_scan_stitch.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/detail_place.tcl)
+
+build/%/layout/6_place.odb: build/%/layout/6_place.sha
+	$(call run_layout,$*,detail_place)
+
+# Abstracts of a placed partition: one LEF, and a timing view per corner,
+# each written in a session with only that corner loaded
+build/%/layout/abstract.sha: build/%/layout/6_place.odb LAYOUT_FORCE
+	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl flow/abstract.tcl)
+	@if [ ! -f $@ ] || [ $@.inputs -nt $@ ]; then \
+		$(MAKE) --no-print-directory abstract-views-$*; \
+		cat build/$*/layout/$*.lef $(foreach corner,$(LAYOUT_CORNERS),build/$*/layout/$*_$(corner).lib) | sha256sum > $@.new; \
+		if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi; \
+	fi
+
+abstract-views-%: LAYOUT_FORCE
+	$(call run_layout,$*,abstract,CORNER=SS SDC_NO_DRIVERS=1)
+	$(call run_layout,$*,abstract,CORNER=FF SDC_NO_DRIVERS=1)
+	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1)
+
+# Picture of the placed level
+build/%/layout/6_place.png: build/%/layout/6_place.odb
+	@echo "layout: $* picture"
+	@cd $(call layout_dir,$*) && env LEVEL=$* BUILD_DIR=$(abspath build) PICTURE_DEF=$(abspath build/$*/layout/6_place.def) PICTURE_PNG=$(abspath build/$*/layout/6_place.png) \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/picture.tcl) > picture.log 2>&1 \
+		|| { tail -20 $(call layout_dir,$*)/picture.log; exit 1; }
+
+# Global route of a placed level, and the congestion map of the grid
+.PRECIOUS: build/%/layout/7_global_route.sha build/%/layout/7_global_route.odb
+build/%/layout/7_global_route.sha: build/%/layout/6_place.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/global_route.tcl)
+
+build/%/layout/7_global_route.odb: build/%/layout/7_global_route.sha
+	$(call run_layout,$*,global_route)
+
+build/%/layout/7_congestion.png: build/%/layout/7_global_route.odb
+	@echo "layout: $* congestion map"
+	@cd $(call layout_dir,$*) && env LEVEL=$* PICTURE_DEF=$(abspath build/$*/layout/6_place.def) PICTURE_PNG=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/congestion.tcl) > congestion.log 2>&1 \
+		|| { tail -20 $(call layout_dir,$*)/congestion.log; exit 1; }
+
+.PHONY: route-bev_grid congestion-bev_grid
+route-bev_grid: build/bev_grid/layout/7_global_route.odb
+congestion-bev_grid: build/bev_grid/layout/7_congestion.png
+
+GRID_FAULT_DIR = $(abspath build/bev_grid/layout/fault)
+
+# Targets per level
+LAYOUT_LEVELS := bev_lane bev_grid struma_bev
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) picture-$(level) floorplan-check-$(level)) \
+	$(foreach level,$(LAYOUT_PARTITIONS),abstract-$(level)) floorplan-check floorplan-check-fault ci-grid-place ci-grid-place-fault
+
+$(foreach level,$(LAYOUT_LEVELS),floorplan-$(level)): floorplan-%: build/%/layout/2_power.odb
+$(foreach level,$(LAYOUT_LEVELS),place-$(level)): place-%: build/%/layout/6_place.odb
+$(foreach level,$(LAYOUT_PARTITIONS),abstract-$(level)): abstract-%: build/%/layout/abstract.sha
+$(foreach level,$(LAYOUT_LEVELS),picture-$(level)): picture-%: build/%/layout/6_place.png
+
+# Floorplan and scan targets of a placed level
+$(foreach level,$(LAYOUT_LEVELS),floorplan-check-$(level)): floorplan-check-%: build/%/layout/6_place.odb
+	@echo "floorplan-check: $*"
+	@env LEVEL=$* FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath build) DEF=$(abspath build/$*/layout/6_place.def) \
+		$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) tests/floorplan/check_floorplan.tcl 2>&1 | grep -v '^read '; \
+		exit $${PIPESTATUS[0]}
+
+FLOORPLAN_CHECK_LEVELS ?= $(LAYOUT_LEVELS)
+floorplan-check:
+	@failed=""; \
+	for level in $(FLOORPLAN_CHECK_LEVELS); do \
+		$(MAKE) --no-print-directory floorplan-check-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "floorplan-check: failed:$$failed"; exit 1; fi
+
+# The check must fail on each fault: a macro turned from its floorplan (by an
+# edit of the DEF), and the faults that tests/floorplan/inject_fault.tcl makes
+FLOORPLAN_FAULTS := utilization keep_outs pin_sides scan_chains routing_layers
+floorplan-check-fault: build/bev_grid/layout/6_place.odb
+	@mkdir -p $(GRID_FAULT_DIR)/macro_orientation $(foreach fault,$(FLOORPLAN_FAULTS),$(GRID_FAULT_DIR)/$(fault))
+	@awk '/fakeregfile_128x64/ && !done { sub(/ FN ;/, " N ;"); done = 1 } { print }' \
+		build/bev_grid/layout/6_place.def > $(GRID_FAULT_DIR)/macro_orientation/6_place.def
+	@if cmp -s build/bev_grid/layout/6_place.def $(GRID_FAULT_DIR)/macro_orientation/6_place.def; then \
+		echo "floorplan-check-fault: no macro was turned"; exit 1; fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		env LEVEL=bev_grid BUILD_DIR=$(abspath build) LAYOUT_DIR=$(abspath build/bev_grid/layout) FLOW_DIR=$(abspath flow) \
+			SDC=$(abspath constraints/bev_grid_func.sdc) FAULT=$$fault FAULT_DIR=$(GRID_FAULT_DIR)/$$fault \
+			$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) tests/floorplan/inject_fault.tcl > $(GRID_FAULT_DIR)/$$fault/inject.log 2>&1 \
+			|| { tail -5 $(GRID_FAULT_DIR)/$$fault/inject.log; exit 1; }; \
+	done
+	@failed=""; \
+	for fault in macro_orientation $(FLOORPLAN_FAULTS); do \
+		log=$(GRID_FAULT_DIR)/$$fault/check.log; \
+		env LEVEL=bev_grid FLOW_DIR=$(abspath flow) BUILD_DIR=$(abspath build) DEF=$(GRID_FAULT_DIR)/$$fault/6_place.def \
+			$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) tests/floorplan/check_floorplan.tcl > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL $$fault" $$log; then \
+			echo "floorplan-check-fault: $$fault found: $$(grep -A1 "^FAIL $$fault" $$log | tail -1 | sed 's/^ *//')"; \
+		else echo "floorplan-check-fault: $$fault NOT found (exit $$status)"; failed="$$failed $$fault"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi
+
+# Continuous integration: bev_grid placed from its netlist, then held to its
+# constraints, macro rules and supplies
+ci-grid-place: build/bev_grid/layout/6_place.odb
+	@echo "ci-grid-place: checks"
+	@cd $(call layout_dir,bev_grid) && env LEVEL=bev_grid BUILD_DIR=$(abspath build) \
+		LAYOUT_DIR=$(abspath $(call layout_dir,bev_grid)) SDC=$(abspath constraints/bev_grid_func.sdc) \
+		$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log ci_checks.log $(abspath flow/ci_checks.tcl) > /dev/null 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|  )|passed, ' ci_checks.log; exit $$status
+
+# Each check of ci-grid-place must fail on its own fault: a query that
+# matches nothing, ports without delays, a macro moved onto its
+# neighbour and a flop taken off VDD
+ci-grid-place-fault: build/bev_grid/layout/6_place.odb
+	@mkdir -p $(foreach fault,sdc_matches constrained macro_placement supplies,$(GRID_FAULT_DIR)/$(fault))
+	@printf '%s\n' "source $(abspath constraints/bev_grid_func.sdc)" "set_max_delay 500 -to [get_pins no_such_cell/D]" \
+		> $(GRID_FAULT_DIR)/sdc_matches/func.sdc
+	@printf '%s\n' "create_clock -name core_clk -period 1000 [get_ports clk]" "set_case_analysis 0 [get_ports scan_en]" \
+		> $(GRID_FAULT_DIR)/constrained/func.sdc
+	@cp build/bev_grid/layout/6_place.odb $(GRID_FAULT_DIR)/sdc_matches/
+	@cp build/bev_grid/layout/6_place.odb $(GRID_FAULT_DIR)/constrained/
+	@for fault in macro supply; do \
+		dir=$(GRID_FAULT_DIR)/$$( [ $$fault = macro ] && echo macro_placement || echo supplies ); \
+		echo "source $(abspath constraints/bev_grid_func.sdc)" > $$dir/func.sdc; \
+		env LEVEL=bev_grid BUILD_DIR=$(abspath build) LAYOUT_DIR=$(abspath build/bev_grid/layout) FLOW_DIR=$(abspath flow) \
+			SDC=$(abspath constraints/bev_grid_func.sdc) FAULT=$$fault FAULT_DIR=$$dir \
+			$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) tests/floorplan/inject_fault.tcl > $$dir/inject.log 2>&1 \
+			|| { tail -5 $$dir/inject.log; exit 1; }; \
+	done
+	@failed=""; \
+	for fault in sdc_matches constrained macro_placement supplies; do \
+		dir=$(GRID_FAULT_DIR)/$$fault; \
+		(cd $$dir && env LEVEL=bev_grid BUILD_DIR=$(abspath build) LAYOUT_DIR=$$dir SDC=$$dir/func.sdc \
+			$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log ci_checks.log $(abspath flow/ci_checks.tcl) > /dev/null 2>&1); \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL $$fault" $$dir/ci_checks.log; then \
+			echo "ci-grid-place-fault: $$fault found"; \
+		else echo "ci-grid-place-fault: $$fault NOT found (exit $$status)"; failed="$$failed $$fault"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then exit 1; fi
