@@ -85,13 +85,13 @@ module struma_bev (
   logic [31:0]  tiles;
 
   // Synchronize each reset in its own domain
-  reset_sync u_core_reset (
+  reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (core_reset_n)
   );
 
-  reset_sync u_lite_reset (
+  reset_sync u_lite_reset_sync (
     .clk       (axil_clk),
     .rst_in_n  (axil_rst_n),
     .rst_out_n (lite_reset_n)
