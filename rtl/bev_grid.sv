@@ -28,6 +28,7 @@ module bev_grid #(
 
   logic reset_n;
   logic check_enable;
+  logic checks_armed = 1'b0;
 
   logic         lanes_done;
   logic         accept;
@@ -59,9 +60,16 @@ module bev_grid #(
     reset_n <= rst_n;
   end
 
-  // Run assertions only once the reset register holds a defined value, which
-  // it does not at the first edge of a random start.
-  assign check_enable = rst_n && reset_n;
+  // Arm the assertions at the first reset. Before it every register holds
+  // its start state, which a simulation from a random start makes arbitrary.
+  // The flag has no load but the assertions, so synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign check_enable = checks_armed && rst_n && reset_n;
 
   // Register the control inputs
   always_ff @(posedge clk) begin

@@ -216,11 +216,13 @@ module struma_bev_tb;
     lite_sync <= {lite_sync[0], axil_rst_n_pin};
   end
 
-  // Judge nothing in the first two cycles, when the design's own synchronizers
-  // may still hold their random start state.
+  // Judge nothing in the first two edges of each clock, when the design's own
+  // synchronizers may still hold their random start state. Two axil_clk edges
+  // take up to four clk cycles.
   wire core_in_reset = !core_sync[1];
   wire lite_in_reset = !lite_sync[1];
   wire settled = cycle >= 2;
+  wire lite_settled = cycle >= 5;
 
   // ---------------------------------------------------------------------
   // Coefficient history
@@ -640,7 +642,7 @@ module struma_bev_tb;
   // Sample the delayed copies of the bench's own drives. Verilator may apply a
   // task's nonblocking update before this block runs on the same edge.
   always @(posedge axil_clk) begin
-    if (lite_in_reset && settled) begin
+    if (lite_in_reset && lite_settled) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
         fail("AXI4-Lite ready or valid high while the lite domain is in reset");
       end
