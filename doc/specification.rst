@@ -46,12 +46,19 @@ Lane s serves sweep s.
 Size
 ~~~~
 
-The parameter that moves the size most is ``NUM_BANKS`` of ``bev_grid``. It is
-8, and the trial synthesis decides whether it stays there. Both 8 and 4 use the
-same sixteen macros. At 4 banks the scatter floor doubles to 512 cycles and the
-steady tile period rises to about 904 cycles, above the goal of 660 (see Tile
-period), so 4 banks is taken only if the first synthesis at 8 banks does not fit the
-grid outline at 56% utilization.
+The parameter that moves the size most is ``NUM_BANKS`` of ``bev_grid``. Both
+8 and 4 use the same sixteen macros. At 4 banks the scatter floor doubles to
+512 cycles and the steady tile period rises to about 904 cycles, above the
+goal of 660 (see Tile period).
+
+The first synthesis at the slow corner gave the figures below (run
+``runs/01_first_synthesis``). ``NUM_BANKS`` stays at 8. The grid is 25% over
+its estimate at 8 banks and 5% over at 4, but the design as a whole is closest
+to the plan at 8 (52,500 unique cells against 53,000), and only 8 banks keep
+the tile period within its goal. The lane came out at 59% of its estimate,
+because its two pipes and FIFOs need fewer cells than planned. Nothing was
+added to make up the difference, so the design has about 88,000 placed cells
+in place of the planned 113,000.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +66,31 @@ grid outline at 56% utilization.
    * - Level
      - Estimate (cells)
      - First synthesis (cells)
+     - SLVT share
    * - ``bev_lane``
      - 20,000
-     - to be filled from the first synthesis run
+     - 11,711
+     - 9.6%
    * - ``bev_grid`` at 8 banks
      - 24,000
-     - to be filled from the first synthesis run
+     - 30,085
+     - 4.4%
+   * - ``bev_grid`` at 4 banks (trial)
+     - 24,000
+     - 25,215
+     - 5.0%
    * - ``struma_bev``, own cells
      - 9,000
-     - to be filled from the first synthesis run
-
-Measured figure: see runs/.
+     - 10,752
+     - 0.9%
+   * - unique, at 8 banks
+     - 53,000
+     - 52,548
+     -
+   * - placed, at 8 banks
+     - 113,000
+     - 87,681
+     -
 
 Clocks and modes
 ----------------
