@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 .PHONY: all synth equivalence early signoff test lock
 
@@ -39,8 +40,9 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 # The layout of every level is built first, partitions ahead of the top,
 # because the top needs their views and passed runs. Every level is judged
 # even after a failure, and the target fails at the end.
-SIGNOFF_BUILD ?= synth $(foreach level,$(LEVELS),place-$(level))
-PROJECT_CHECKS ?= equivalence floorplan-check
+SIGNOFF_BUILD ?= synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images
+PROJECT_CHECKS ?= equivalence floorplan-check check-scan-shift check-flat-timing check-figures \
+	check-reset-x check-latency check-units
 
 signoff:
 	@failed=""; \
@@ -90,3 +92,16 @@ test:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PHASE2) SYNTH_THREADS=4 LAYOUT_THREADS=4 || status=1; \
 	if [ $$status -ne 0 ]; then echo "test: FAIL, see the steps above"; exit 1; fi; \
 	echo "test: every step passed"
+
+# Project tests outside sign-off
+.PHONY: check-reset-x check-latency check-units
+check-reset-x:
+	bash tests/xcheck/run.sh
+
+check-latency:
+	bash tests/latency/run.sh
+
+check-units:
+	bash tests/unit/lane/run.sh
+	bash tests/unit/grid/run.sh
+	bash tests/unit/top/run.sh

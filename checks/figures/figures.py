@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+# Layout and clock figures against the specification's targets
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "flat_timing"))
+import flat_timing  # noqa: E402
+
+TOP = flat_timing.TOP
+PARTITIONS = flat_timing.PARTITIONS
+LEVELS = PARTITIONS + [TOP]
+
+# Targets
+UTILIZATION = 56.0
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_RATIO = (1.5, 1.7)
+CHANNEL_MAX_UM = 10.0
+SLVT_MAX_PCT = 32.0
+HOLD_AREA_MAX_PCT = {"bev_lane": 10.0, "bev_grid": 10.0, TOP: 8.0}
+SKEW_PERIOD_SHARE = 0.05
+SKEW_FLOOR_PS = 30.0
+
+PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP_PRE", "ENDCAP_POST",
+                  "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL_NAMES = re.compile(r"^(FILLER|DECAP)")
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"figures: {text}", flush=True)
+
+
+def layout_session(out, level, def_path, tag, hold_pattern, timeout):
+    """Read one level's DEF and return its die, core, masters, blocks and hold buffers"""
+    result_file = os.path.join(out, f"{level}_{tag}.txt")
+    log = os.path.join(out, f"{level}_{tag}.log")
+    if not os.path.isfile(def_path):
+        raise CheckError(f"missing input: {def_path}")
+    lefs = []
+    if level == TOP:
+        lefs = [os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(def_path))), partition, "layout",
+                             f"{partition}.lef") for partition in PARTITIONS]
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment.update({"FIGURES_RESULT": result_file, "FIGURES_DEF": os.path.abspath(def_path),
+                        "FIGURES_BLOCK_LEFS": " ".join(os.path.abspath(lef) for lef in lefs),
+                        "FIGURES_HOLD_PATTERN": hold_pattern})
+    if os.path.exists(result_file):
+        os.remove(result_file)
+    say(f"{level}: reading {def_path}")
+    started = time.time()
+    with open(log, "w") as handle:
+        try:
+            process = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+                                      os.path.join(HERE, "layout_figures.tcl")],
+                                     stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{level}: reading {def_path} timed out after {timeout} s")
+        except FileNotFoundError:
+            raise CheckError("missing tool: openroad")
+    say(f"{level}: read in {time.time() - started:.0f} s")
+    figures = {"masters": {}, "blocks": [], "hold_buffers": []}
+    if not os.path.isfile(result_file):
+        raise CheckError(f"{level}: no layout figures (exit {process.returncode}), see {log}")
+    with open(result_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if fields[0] in ("die", "core") and len(fields) == 5:
+                    figures[fields[0]] = [float(value) for value in fields[1:]]
+                elif fields[0] == "master" and len(fields) == 5:
+                    figures["masters"][fields[1]] = (int(fields[2]), float(fields[3]), fields[4])
+                elif fields[0] == "block" and len(fields) == 7:
+                    figures["blocks"].append((fields[1], fields[2], *[float(value) for value in fields[3:]]))
+                elif fields[0] == "hold_buffer" and len(fields) == 4:
+                    figures["hold_buffers"].append((fields[1], fields[2], float(fields[3])))
+                elif fields[0] == "done" and len(fields) == 1:
+                    figures["done"] = True
+                elif fields[0] == "error":
+                    raise CheckError(f"{level}: {' '.join(fields[1:])}")
+                else:
+                    raise CheckError(f"{level}: unparsed line in {result_file}: {line.strip()}")
+            except ValueError:
+                raise CheckError(f"{level}: unparsed line in {result_file}: {line.strip()}")
+    if process.returncode != 0 or not figures.get("done") or "die" not in figures or "core" not in figures:
+        raise CheckError(f"{level}: the layout session failed (exit {process.returncode}), see {log}")
+    return figures
+
+
+def is_physical(name, kind):
+    return kind in PHYSICAL_TYPES or PHYSICAL_NAMES.match(name) is not None
+
+
+def cell_counts(figures):
+    """Logic cells: count, area and SLVT count, without taps, fill and blocks"""
+    count = area = slvt = 0
+    for name, (number, each, kind) in figures["masters"].items():
+        if kind == "BLOCK" or is_physical(name, kind):
+            continue
+        count += number
+        area += number * each
+        if name.endswith("_ASAP7_75t_SL"):
+            slvt += number
+    return count, area, slvt
+
+
+def utilization(figures):
+    left, bottom, right, top = figures["core"]
+    used = 0.0
+    for name, (number, each, kind) in figures["masters"].items():
+        if FILL_NAMES.match(name) or kind == "CORE_SPACER":
+            continue
+        used += number * each
+    return 100.0 * used / ((right - left) * (top - bottom))
+
+
+def channels(blocks):
+    """Gaps between facing partitions with nothing between them: [(first, second, axis, width)]"""
+    found = []
+    for index, first in enumerate(blocks):
+        for second in blocks[index + 1:]:
+            for axis in ("x", "y"):
+                low, high = (2, 4) if axis == "x" else (3, 5)
+                across_low, across_high = (3, 5) if axis == "x" else (2, 4)
+                overlap = min(first[across_high], second[across_high]) - max(first[across_low], second[across_low])
+                if overlap <= 0:
+                    continue
+                before, after = (first, second) if first[low] <= second[low] else (second, first)
+                width = after[low] - before[high]
+                if width < 0:
+                    continue
+                between = [other for other in blocks if other not in (first, second)
+                           and other[low] < after[low] and other[high] > before[high]
+                           and min(other[across_high], first[across_high], second[across_high])
+                           > max(other[across_low], first[across_low], second[across_low])]
+                if not between:
+                    found.append((before[0], after[0], "vertical" if axis == "x" else "horizontal", width))
+    return found
+
+
+def clock_path_limits(sdc_dir, level, mode):
+    """Clock-path slew limit that a level's constraints set in a mode, in ps, or None"""
+    files = [os.path.join(sdc_dir, f"{level}_{mode}.sdc")]
+    limits = []
+    seen = set()
+    while files:
+        path = files.pop()
+        if path in seen:
+            continue
+        seen.add(path)
+        if not os.path.isfile(path):
+            raise CheckError(f"missing input: {path}")
+        with open(path) as handle:
+            for line in handle:
+                code = line.split("#", 1)[0]
+                for name in re.findall(r"^\s*source\s+.*?([\w.]+\.sdc)", code):
+                    files.append(os.path.join(os.path.dirname(path), name))
+                if re.match(r"^\s*set_max_transition\b", code) and "-clock_path" in code:
+                    numbers = [word for word in code.split()[1:] if re.fullmatch(r"[0-9.]+", word)]
+                    if len(numbers) != 1:
+                        raise CheckError(f"unparsed clock-path limit in {path}: {line.strip()}")
+                    limits.append(float(numbers[0]))
+    return min(limits) if limits else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the targets that sign-off does not.")
+    parser.add_argument("--stage", choices=["placed", "final"], default="final")
+    parser.add_argument("--build-dir", default="build")
+    parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--clock-source", choices=["signoff", "layout"], default="signoff",
+                        help="layout times the flow's final netlists and one extraction: not sign-off figures")
+    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco holds the hold-buffer area to its limits")
+    parser.add_argument("--hold-pattern", default=r"^hold[0-9]+$", help="name of a hold repair buffer")
+    parser.add_argument("--out", default="build/checks/figures")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    failures = []
+    notes = []
+    figures_out = {"stage": arguments.stage, "revision": arguments.revision, "levels": {}}
+    rows = []
+
+    def judge(level, figure, value, target, passed):
+        rows.append((level, figure, value, target, "pass" if passed else "FAIL"))
+        if not passed:
+            failures.append(f"{level} {figure} {value} (target {target})")
+
+    # Layout figures
+    try:
+        layouts = {}
+        placed_layouts = {}
+        stage_def = "6_place.def" if arguments.stage == "placed" else "final.def"
+        tasks = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            for level in LEVELS:
+                path = os.path.join(arguments.build_dir, level, "layout", stage_def)
+                tasks[(level, arguments.stage)] = pool.submit(layout_session, arguments.out, level, path,
+                                                              arguments.stage, arguments.hold_pattern, arguments.timeout)
+                if arguments.stage == "final" and level in PARTITIONS:
+                    path = os.path.join(arguments.build_dir, level, "layout", "6_place.def")
+                    tasks[(level, "placed")] = pool.submit(layout_session, arguments.out, level, path, "placed",
+                                                           arguments.hold_pattern, arguments.timeout)
+            for (level, tag), future in tasks.items():
+                (layouts if tag == arguments.stage else placed_layouts)[level] = future.result()
+        if arguments.stage == "placed":
+            placed_layouts = layouts
+    except CheckError as error:
+        say(str(error))
+        print("FAIL figures")
+        return 1
+    except Exception as error:
+        say(f"crashed: {type(error).__name__}: {error}")
+        print("FAIL figures")
+        return 1
+
+    # Utilization at placement
+    for level in PARTITIONS:
+        value = utilization(placed_layouts[level])
+        figures_out["levels"].setdefault(level, {})["utilization_pct"] = round(value, 2)
+        judge(level, "utilization at placement (%)", f"{value:.1f}", f"{UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}",
+              abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE)
+        if arguments.stage == "final":
+            final = utilization(layouts[level])
+            figures_out["levels"][level]["utilization_final_pct"] = round(final, 2)
+            rows.append((level, "utilization, final (%)", f"{final:.1f}", "-", "note"))
+
+    # Outline of the top
+    left, bottom, right, top = layouts[TOP]["die"]
+    ratio = (top - bottom) / (right - left)
+    figures_out["levels"].setdefault(TOP, {})["aspect_ratio"] = round(ratio, 3)
+    judge(TOP, "aspect ratio (height / width)", f"{ratio:.2f}", f"{ASPECT_RATIO[0]} to {ASPECT_RATIO[1]}",
+          ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1])
+
+    # Channels between partitions
+    blocks = [block for block in layouts[TOP]["blocks"] if block[1] in PARTITIONS]
+    found = channels(blocks)
+    figures_out["levels"][TOP]["channels_um"] = {f"{first}/{second}": round(width, 3) for first, second, _axis, width in found}
+    if not found:
+        judge(TOP, "channels between partitions", "none found", f"at most {CHANNEL_MAX_UM} um", False)
+    for first, second, axis, width in found:
+        judge(TOP, f"channel {first} to {second} (um)", f"{width:.2f}", f"at most {CHANNEL_MAX_UM:.0f}",
+              width <= CHANNEL_MAX_UM + 1e-6)
+
+    # Threshold voltage mix
+    copies = {partition: sum(1 for block in blocks if block[1] == partition) for partition in PARTITIONS}
+    total_cells = total_slvt = 0
+    for level in LEVELS:
+        count, _area, slvt = cell_counts(layouts[level])
+        if count == 0:
+            judge(level, "SLVT share (%)", "no cells", f"at most {SLVT_MAX_PCT:.0f}", False)
+            continue
+        share = 100.0 * slvt / count
+        figures_out["levels"].setdefault(level, {})["slvt_pct"] = round(share, 2)
+        figures_out["levels"][level]["cells"] = count
+        judge(level, "SLVT share (%)", f"{share:.1f}", f"at most {SLVT_MAX_PCT:.0f}", share <= SLVT_MAX_PCT)
+        weight = copies.get(level, 1)
+        if level in PARTITIONS and weight == 0:
+            judge(TOP, f"copies of {level}", "0", "at least 1", False)
+        total_cells += weight * count
+        total_slvt += weight * slvt
+    if total_cells:
+        share = 100.0 * total_slvt / total_cells
+        figures_out["slvt_pct_overall"] = round(share, 2)
+        figures_out["cells_overall"] = total_cells
+        judge("all", f"SLVT share of {total_cells} cells (%)", f"{share:.1f}", f"at most {SLVT_MAX_PCT:.0f}",
+              share <= SLVT_MAX_PCT)
+
+    # Hold buffers
+    for level in LEVELS:
+        _count, area, _slvt = cell_counts(layouts[level])
+        buffers = layouts[level]["hold_buffers"]
+        hold_area = sum(entry[2] for entry in buffers)
+        share = 100.0 * hold_area / area if area else float("nan")
+        figures_out["levels"][level]["hold_buffers"] = len(buffers)
+        figures_out["levels"][level]["hold_buffer_area_pct"] = round(share, 3)
+        limit = HOLD_AREA_MAX_PCT[level]
+        value = f"{share:.2f} ({len(buffers)} buffers)"
+        if arguments.stage == "final" and not buffers:
+            judge(level, "hold-buffer area (%)", "no instance matches the hold-buffer name",
+                  f"pattern {arguments.hold_pattern}", False)
+        elif arguments.revision == "eco":
+            judge(level, "hold-buffer area (%)", value, f"at most {limit:.0f} after the ECO", share <= limit)
+        else:
+            rows.append((level, "hold-buffer area, base (%)", value, f"at most {limit:.0f} after the ECO", "note"))
+
+    # Clock figures from flat sessions
+    placed = arguments.stage == "placed"
+    if placed:
+        failures.append("skew, insertion delay and clock-path slew need a clock tree, which the placed databases lack; "
+                        "the clock figures in the table come from placed netlists with ideal clocks")
+    source = "placed" if placed else arguments.clock_source
+    root = arguments.signoff_dir if source == "signoff" else arguments.build_dir
+    if source == "layout":
+        notes.append("clock figures from the layout flow's final netlists and its one extraction: not sign-off figures")
+    try:
+        results = flat_timing.run_all("figures", root, source, os.path.join(arguments.out, "flat"),
+                                      arguments.sdc_dir, arguments.jobs, arguments.timeout, True)
+    except flat_timing.CheckError as error:
+        results = {}
+        failures.append(f"clock figures: {error}")
+    except Exception as error:
+        results = {}
+        failures.append(f"clock figures crashed: {type(error).__name__}: {error}")
+
+    for (mode, corner), result in sorted(results.items()):
+        if "error" in result:
+            failures.append(f"clock figures {mode} {corner}: {result['error']}")
+            continue
+        registers = result["registers"]
+        if not registers:
+            failures.append(f"clock figures {mode} {corner}: no port register found")
+            continue
+
+        # Skew and insertion delay at the port registers, flat across levels
+        for clock in sorted({register[1] for register in registers}):
+            period = result["clocks"].get(clock)
+            if period is None:
+                failures.append(f"clock figures {mode} {corner}: no period for {clock}")
+                continue
+            arrivals = [((early + late) / 2.0, group) for group, name, _pin, early, late in registers if name == clock]
+            # Count a register once where it serves several levels' ports
+            unique = {pin: (early + late) / 2.0 for _group, name, pin, early, late in registers if name == clock}
+            mean = sum(unique.values()) / len(unique)
+            spread, farthest = max((abs(value - mean), pin) for pin, value in unique.items())
+            bound = max(SKEW_PERIOD_SHARE * period, SKEW_FLOOR_PS)
+            key = f"{mode}_{corner}_{clock}"
+            figures_out.setdefault("clocks", {})[key] = {"registers": len(unique), "mean_ps": round(mean, 2),
+                                                         "max_from_mean_ps": round(spread, 2),
+                                                         "farthest": farthest, "groups": {}}
+            for group in sorted({group for _value, group in arrivals}):
+                values = [value for value, member in arrivals if member == group]
+                figures_out["clocks"][key]["groups"][group] = {
+                    "registers": len(values), "min_ps": round(min(values), 2),
+                    "mean_ps": round(sum(values) / len(values), 2), "max_ps": round(max(values), 2)}
+                rows.append((group, f"insertion {clock} {mode} {corner} (ps)",
+                             f"{min(values):.0f} / {sum(values) / len(values):.0f} / {max(values):.0f}",
+                             "min / mean / max", "note"))
+            passed = spread <= bound
+            if not passed:
+                say(f"{clock} {mode} {corner}: {farthest} is {spread:.1f} ps from the mean of {mean:.1f} ps")
+            if placed:
+                rows.append(("all", f"port registers {clock} {mode} {corner} from mean (ps)", f"{spread:.1f}",
+                             f"at most {bound:.0f}", "no tree"))
+            else:
+                judge("all", f"port registers {clock} {mode} {corner} from mean (ps)", f"{spread:.1f}",
+                      f"at most {bound:.0f}", passed)
+
+        # Clock-path slew
+        slews = result["clock_slews"]
+        if not slews:
+            failures.append(f"clock figures {mode} {corner}: no clock pin found")
+            continue
+        worst_pin, worst = max(slews, key=lambda entry: entry[1])
+        figures_out.setdefault("clock_slew_ps", {})[f"{mode}_{corner}"] = {"worst": round(worst, 2), "pin": worst_pin,
+                                                                           "pins": len(slews)}
+        instances = {instance: partition for instance, partition in
+                     flat_timing.partition_instances(flat_timing.level_inputs(root, source)[TOP])}
+        limits = {level: clock_path_limits(arguments.sdc_dir, level, mode) for level in LEVELS}
+        over = []
+        for pin, slew in slews:
+            owner = instances.get(pin.split("/", 1)[0], TOP) if "/" in pin else TOP
+            limit = limits[owner]
+            if limit is not None and slew > limit + 1e-6:
+                over.append((pin, slew, limit))
+        if all(limit is None for limit in limits.values()):
+            rows.append(("all", f"clock-path slew {mode} {corner} (ps)", f"{worst:.1f} at {len(slews)} pins",
+                         "no -clock_path limit in the constraints", "note"))
+        else:
+            judge("all", f"clock-path slew {mode} {corner} (ps)", f"{worst:.1f} at {len(slews)} pins",
+                  "constraints' -clock_path limit", not over)
+            for pin, slew, limit in over[:10]:
+                say(f"clock pin {pin} at {slew:.1f} ps over {limit:.0f} ps ({mode} {corner})")
+            if len(over) > 10:
+                say(f"... {len(over) - 10} more clock pins over their limit ({mode} {corner})")
+
+    # Table
+    print(f"{'level':<10} {'figure':<48} {'value':>28} {'target':>32}  verdict")
+    for level, figure, value, target, verdict in rows:
+        print(f"{level:<10} {figure:<48} {value:>28} {target:>32}  {verdict}")
+    figures_out["failures"] = failures
+    figures_out["notes"] = notes
+    with open(os.path.join(arguments.out, "figures.json"), "w") as handle:
+        json.dump(figures_out, handle, indent=2)
+    say(f"figures written to {os.path.join(arguments.out, 'figures.json')}")
+
+    for note in notes:
+        say(note)
+    for failure in failures:
+        say(failure)
+    if failures:
+        print(f"FAIL figures: {len(failures)} faults")
+        return 1
+    print("PASS figures")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

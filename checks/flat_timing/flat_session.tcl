@@ -1,0 +1,300 @@
+# Flat timing session, one mode at one corner
+
+set corner $::env(FLAT_CORNER)
+set result_file $::env(FLAT_RESULT)
+set result [open $result_file w]
+
+proc record {args} {
+  global result
+  puts $result [join $args " "]
+  flush $result
+}
+
+proc stop {message} {
+  record error $message
+  puts "flat_session: $message"
+  exit 1
+}
+
+proc progress {message} {
+  puts "flat_session: [clock format [clock seconds] -format %H:%M:%S] $message"
+}
+
+# Read the kit's cells at this corner
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    if {[llength $files] == 0} {
+      stop "missing input: Liberty for $group $vt $corner"
+    }
+    read_liberty [lindex [lsort $files] end]
+  }
+}
+
+# Read the macros' typical views, which stand in at every corner
+set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+foreach macro $macro_names {
+  read_liberty $nldm/$macro.lib
+}
+progress "read Liberty for $corner"
+
+# Link the levels
+foreach netlist $::env(FLAT_NETLISTS) {
+  if {![file exists $netlist]} {
+    stop "missing input: $netlist"
+  }
+  read_verilog $netlist
+}
+if {![link_design $::env(FLAT_TOP)]} {
+  stop "$::env(FLAT_TOP) did not link"
+}
+progress "linked $::env(FLAT_TOP)"
+
+# Fail on any cell left without a timing model, apart from taps and fill
+set unmodelled {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {[$cell liberty_cell] eq ""} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      lappend unmodelled "[get_full_name $cell] ($master)"
+    }
+  }
+}
+if {[llength $unmodelled] > 0} {
+  stop "[llength $unmodelled] cells have no timing model, for example [lindex $unmodelled 0]"
+}
+
+# Check that each partition instance holds its netlist
+foreach {instance partition} $::env(FLAT_INSTANCES) {
+  set cells [get_cells -quiet $instance]
+  if {[llength $cells] != 1 || [get_property $cells ref_name] ne $partition} {
+    stop "no instance $instance of $partition in $::env(FLAT_TOP)"
+  }
+  if {[llength [get_cells -quiet $instance/*]] == 0} {
+    stop "$instance ($partition) is empty"
+  }
+}
+
+# Read parasitics, the top's last, because the SDC's loads on the top's ports
+# are timed wrongly until the top's parasitics are read after them
+set parasitics $::env(FLAT_PARASITICS)
+proc read_parasitics {instance file} {
+  if {![file exists $file]} {
+    stop "missing input: $file"
+  }
+  if {$instance eq "-"} {
+    read_spef $file
+  } else {
+    read_spef -path $instance $file
+  }
+}
+foreach {instance file} $parasitics {
+  read_parasitics $instance $file
+  progress "read parasitics of $instance from [file tail $file]"
+}
+
+# Read the constraints. With a built tree the port delays count from the mean
+# clock arrival, as in sign-off.
+set routed $::env(FLAT_ROUTED)
+set ::clock_tree_built $routed
+read_sdc $::env(FLAT_SDC)
+progress "read $::env(FLAT_SDC)"
+
+# Derate the typical-only macros
+# Each partition's constraints derate its macros by 10% both ways, but only the
+# top's constraints are read here, so the same derates are set again.
+foreach macro $macro_names {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# Release the clock gates held open by scan_en
+# The timer passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every register behind it untimed in shift mode. Its SE pin is held at
+# 0 instead: the clock arcs are the same, and ENA stays free.
+set released 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins [get_full_name $cell]/SE]
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    set_case_analysis 0 $pin
+    incr released
+  }
+}
+progress "$released clock gates released from SE at 1"
+
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  foreach {instance file} $parasitics {
+    if {$instance eq "-"} {
+      read_parasitics $instance $file
+    }
+  }
+}
+
+# Fail on a loaded net that no parasitics reach
+proc load_count {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return -1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
+if {$routed} {
+  set annotation $::env(FLAT_RESULT).annotation.rpt
+  report_parasitic_annotation -report_unannotated > $annotation
+  set handle [open $annotation]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set unannotated {}
+  set found 0
+  set partial ""
+  foreach line $lines {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $name]} {
+      incr found
+      continue
+    }
+
+    # Nets that enter a partition are annotated up to its pin from the top's
+    # parasitics and on from the partition's, so they count as partial here.
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+      break
+    }
+    if {$name ne "" && [load_count $name] != 0} {
+      lappend unannotated $name
+    }
+  }
+  if {$found != 1 || $partial eq ""} {
+    stop "unparsed parasitic annotation report $annotation"
+  }
+  if {[llength $unannotated] > 0} {
+    stop "[llength $unannotated] loaded drivers have no parasitics, for example [lindex $unannotated 0], see $annotation"
+  }
+  progress "every loaded driver has parasitics, $partial partly across partition pins"
+}
+
+# Setup and hold
+proc worst {delay} {
+  set value [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  if {![string is double -strict $value]} {
+    stop "unparsed worst $delay slack: $value"
+  }
+  return $value
+}
+# Fail on registers that no clock edge reaches
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  stop "[llength $unclocked] register clock pins get no clock edge, for example [lindex $unclocked 0]"
+}
+
+record setup [worst max] [sta::endpoint_violation_count max]
+record hold [worst min] [sta::endpoint_violation_count min]
+progress "timed setup and hold"
+
+# Write the worst paths for the log
+report_checks -path_delay max -group_path_count 5 -digits 3 > $result_file.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $result_file.hold.rpt
+
+if {$::env(FLAT_FIGURES) == 0} {
+  record done
+  exit 0
+}
+
+# Clocks and their periods
+foreach clock [all_clocks] {
+  record clock [get_name $clock] [get_property $clock period]
+}
+
+# Port registers of each level
+proc clock_pin_of {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc record_registers {group registers} {
+  set count 0
+  foreach cell $registers {
+    set pin [clock_pin_of $cell]
+    if {$pin eq "" || [get_property $cell ref_name] in $::macro_names} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20} {
+      stop "no clock arrival at [get_full_name $pin]"
+    }
+    record register $group [get_name [lindex $clocks 0]] [get_full_name $pin] $early $late
+    incr count
+  }
+  return $count
+}
+
+set top_inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
+  if {[get_name $port] in {scan_en rst_n axil_rst_n}} continue
+  set port
+}]]
+set count [record_registers top [get_fanout -from $top_inputs -endpoints_only -only_cells -flat]]
+incr count [record_registers top [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+progress "$count port registers of the top"
+
+foreach {instance partition} $::env(FLAT_INSTANCES) {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(clk|scan_en|rst_n)} $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set count [record_registers $instance [get_fanout -from $inputs -endpoints_only -only_cells -flat]]
+  incr count [record_registers $instance [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  progress "$count port registers in $instance"
+}
+
+# Slew at every pin of the clock network
+set pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || [get_property $pin direction] eq "internal" || ![sta::is_clock $pin]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || abs($slew) > 1e20} {
+    stop "no slew at [get_full_name $pin]"
+  }
+  record clock_slew [get_full_name $pin] $slew
+  incr pins
+}
+progress "$pins clock pins"
+
+record done

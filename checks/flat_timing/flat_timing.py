@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SESSION = os.path.join(HERE, "flat_session.tcl")
+TOP = "struma_bev"
+PARTITIONS = ["bev_lane", "bev_grid"]
+MODES = ["func", "shift"]
+CORNERS = ["SS", "FF"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(name, text):
+    print(f"{name}: {text}", flush=True)
+
+
+def partition_instances(netlist):
+    """Return [(instance, partition)] of the top's netlist, in the order found"""
+    found = []
+    pattern = re.compile(r"^\s*(" + "|".join(PARTITIONS) + r")\s+(\S+)\s*\(")
+    with open(netlist) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                found.append((match.group(2).lstrip("\\"), match.group(1)))
+    if not found:
+        raise CheckError(f"no partition instance in {netlist}")
+    return found
+
+
+def level_inputs(root, source):
+    """Return the netlist of each level from sign-off's outputs, the layout's final or its placed netlists"""
+    name = "6_place.v" if source == "placed" else "final.v"
+    netlists = {level: os.path.join(root, level, "layout", name) for level in PARTITIONS + [TOP]}
+    missing = [path for path in netlists.values() if not os.path.isfile(path)]
+    if missing:
+        raise CheckError("missing input: " + ", ".join(missing))
+    return netlists
+
+
+def parasitics_of(root, source, corner, instances):
+    """Sign-off writes parasitics for each corner, the layout flow one extraction for all"""
+    def path(level):
+        if source == "signoff":
+            return os.path.join(root, level, "parasitics", f"{corner}.spef")
+        return os.path.join(root, level, "layout", "final.spef")
+    return [("-", path(TOP))] + [(instance, path(partition)) for instance, partition in instances]
+
+
+def check_sdc(sdc):
+    if not os.path.isfile(sdc):
+        raise CheckError(f"missing input: {sdc}")
+
+
+def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, routed, figures, timeout):
+    """Time one mode at one corner and return the parsed result"""
+    result_file = os.path.join(out, f"{mode}_{corner}.txt")
+    log = os.path.join(out, f"{mode}_{corner}.log")
+    if os.path.exists(result_file):
+        os.remove(result_file)
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment.update({
+        "FLAT_CORNER": corner,
+        "FLAT_RESULT": result_file,
+        "FLAT_NETLISTS": " ".join(netlists[level] for level in PARTITIONS + [TOP]),
+        "FLAT_TOP": TOP,
+        "FLAT_INSTANCES": " ".join(f"{instance} {partition}" for instance, partition in instances),
+        "FLAT_PARASITICS": " ".join(f"{instance} {path}" for instance, path in parasitics),
+        "FLAT_SDC": sdc,
+        "FLAT_ROUTED": "1" if routed else "0",
+        "FLAT_FIGURES": "1" if figures else "0",
+    })
+    say(name, f"{mode} {corner}: session started, log {log}")
+    started = time.time()
+    with open(log, "w") as handle:
+        try:
+            process = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", SESSION], stdout=handle,
+                                     stderr=subprocess.STDOUT, env=environment, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return {"error": f"timed out after {timeout} s"}
+        except FileNotFoundError:
+            return {"error": "missing tool: sta"}
+    say(name, f"{mode} {corner}: session ended after {time.time() - started:.0f} s")
+    result = {"registers": [], "clock_slews": [], "clocks": {}}
+    if not os.path.isfile(result_file):
+        return {"error": f"the session wrote no result (exit {process.returncode}), see {log}"}
+    with open(result_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            try:
+                if key in ("setup", "hold") and len(fields) == 3:
+                    result[key] = (float(fields[1]), int(fields[2]))
+                elif key == "register" and len(fields) == 6:
+                    result["registers"].append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
+                elif key == "clock" and len(fields) == 3:
+                    result["clocks"][fields[1]] = float(fields[2])
+                elif key == "clock_slew" and len(fields) == 3:
+                    result["clock_slews"].append((fields[1], float(fields[2])))
+                elif key == "done" and len(fields) == 1:
+                    result["done"] = True
+                elif key == "error":
+                    return {"error": " ".join(fields[1:])}
+                else:
+                    return {"error": f"unparsed line in {result_file}: {line.strip()}"}
+            except ValueError:
+                return {"error": f"unparsed line in {result_file}: {line.strip()}"}
+    if process.returncode != 0:
+        return {"error": f"sta exited with {process.returncode}, see {log}"}
+    if not result.get("done") or "setup" not in result or "hold" not in result:
+        return {"error": f"the session ended early, see {log}"}
+    return result
+
+
+def run_all(name, root, source, out, sdc_dir, jobs, timeout, figures):
+    """Run every mode and corner; return {(mode, corner): result}"""
+    os.makedirs(out, exist_ok=True)
+    placed = source == "placed"
+    netlists = level_inputs(root, source)
+    instances = partition_instances(netlists[TOP])
+    say(name, "partitions: " + ", ".join(f"{instance} ({partition})" for instance, partition in instances))
+    tasks = {}
+    for mode in MODES:
+        sdc = os.path.join(sdc_dir, f"{TOP}_{mode}.sdc")
+        check_sdc(sdc)
+        for corner in CORNERS:
+            parasitics = [] if placed else parasitics_of(root, source, corner, instances)
+            missing = [path for _instance, path in parasitics if not os.path.isfile(path)]
+            if missing:
+                raise CheckError("missing input: " + ", ".join(missing))
+            tasks[(mode, corner)] = (mode, corner, netlists, instances, parasitics, os.path.abspath(sdc), not placed)
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {key: pool.submit(run_session, name, out, *task, figures, timeout) for key, task in tasks.items()}
+        for key, future in futures.items():
+            try:
+                results[key] = future.result()
+            except Exception as error:
+                results[key] = {"error": f"crashed: {type(error).__name__}: {error}"}
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time the top with its partitions' netlists linked.")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--signoff-dir", default="build/signoff",
+                        help="sign-off output root, with LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
+    source.add_argument("--layout-dir", help="build root with LEVEL/layout/final.v and final.spef: "
+                                             "the flow's one extraction at every corner, not sign-off figures")
+    source.add_argument("--placed-dir", help="build root with LEVEL/layout/6_place.v: placed netlists, no parasitics")
+    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    arguments = parser.parse_args()
+
+    name = "flat_timing"
+    if arguments.placed_dir:
+        source, root = "placed", arguments.placed_dir
+        label = "placed netlists without parasitics and with ideal clocks: these are not sign-off figures"
+    elif arguments.layout_dir:
+        source, root = "layout", arguments.layout_dir
+        label = "the layout flow's one extraction stands in at both corners: these are not sign-off figures"
+    else:
+        source, root = "signoff", arguments.signoff_dir
+        label = ""
+    try:
+        if label:
+            say(name, label)
+        results = run_all(name, root, source, arguments.out, arguments.sdc_dir, arguments.jobs, arguments.timeout, False)
+    except CheckError as error:
+        say(name, str(error))
+        print("FAIL flat_timing")
+        return 1
+    except Exception as error:
+        say(name, f"crashed: {type(error).__name__}: {error}")
+        print("FAIL flat_timing")
+        return 1
+
+    failures = []
+    rows = []
+    print(f"{'mode':<6} {'corner':<6} {'setup WNS (ps)':>15} {'failing':>8} {'hold WNS (ps)':>14} {'failing':>8}")
+    for (mode, corner), result in sorted(results.items()):
+        if "error" in result:
+            failures.append(f"{mode} {corner}: {result['error']}")
+            print(f"{mode:<6} {corner:<6} {'error':>15}")
+            continue
+        setup, setup_count = result["setup"]
+        hold, hold_count = result["hold"]
+        print(f"{mode:<6} {corner:<6} {setup:>15.1f} {setup_count:>8} {hold:>14.1f} {hold_count:>8}")
+        rows.append({"mode": mode, "corner": corner, "setup_wns_ps": setup, "setup_failing": setup_count,
+                     "hold_wns_ps": hold, "hold_failing": hold_count})
+        if setup < 0:
+            failures.append(f"{mode} {corner}: setup slack {setup:.1f} ps at {setup_count} endpoints, "
+                            f"see {arguments.out}/{mode}_{corner}.txt.setup.rpt")
+        if hold < 0:
+            failures.append(f"{mode} {corner}: hold slack {hold:.1f} ps at {hold_count} endpoints, "
+                            f"see {arguments.out}/{mode}_{corner}.txt.hold.rpt")
+
+    summary = {"source": label or "sign-off outputs", "root": root, "results": rows, "failures": failures}
+    with open(os.path.join(arguments.out, "flat_timing.json"), "w") as handle:
+        json.dump(summary, handle, indent=2)
+
+    for failure in failures:
+        say(name, failure)
+    if failures:
+        print(f"FAIL flat_timing: {len(failures)} faults")
+        return 1
+    print("PASS flat_timing" + (" (not sign-off figures)" if label else ""))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
