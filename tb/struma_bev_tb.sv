@@ -664,6 +664,18 @@ module struma_bev_tb;
     w_held = lite_in_reset && s_axil_wvalid_pin;
     ar_held = lite_in_reset && s_axil_arvalid_pin;
 
+    // Each write channel is ready while no response waits and its own half is not held
+    if (lite_settled && !lite_in_reset) begin
+      if (s_axil_awready !== (!s_axil_bvalid && !aw_taken)) begin
+        fail($sformatf("awready is %b with bvalid %b and an address %s", s_axil_awready, s_axil_bvalid,
+                       aw_taken ? "held" : "not held"));
+      end
+      if (s_axil_wready !== (!s_axil_bvalid && !w_taken)) begin
+        fail($sformatf("wready is %b with bvalid %b and data %s", s_axil_wready, s_axil_bvalid,
+                       w_taken ? "held" : "not held"));
+      end
+    end
+
     // Read address first, so that a read taken with a write sees the old value
     if (s_axil_arvalid_pin && s_axil_arready) begin
       if (reads_open != 0) fail("second read taken while one is outstanding");
@@ -857,6 +869,95 @@ module struma_bev_tb;
     if (!done) fail($sformatf("write of 0x%02h did not complete", addr));
   endtask
 
+  // Send writes with their own timing on the address, data and response
+  // channels. A gap counts axil_clk edges from the previous transfer on the
+  // channel, and a response gap of 0 keeps bready high.
+  task automatic lite_write_stream(input logic [7:0] addresses [$], input logic [31:0] values [$],
+                                   input int address_gaps [$], input int data_gaps [$],
+                                   input int response_gaps [$]);
+    int responses = 0;
+
+    wait (!write_busy);
+    write_busy = 1;
+    fork
+      begin
+        foreach (addresses[i]) begin
+          int waited;
+          bit taken;
+          waited = 0;
+          repeat (address_gaps[i]) @(posedge axil_clk);
+          s_axil_awaddr <= addresses[i];
+          s_axil_awvalid <= 1'b1;
+          do begin
+            @(posedge axil_clk);
+            waited++;
+            taken = (s_axil_awvalid && s_axil_awready);
+          end while (!taken && waited < 200);
+          s_axil_awvalid <= 1'b0;
+          if (!taken) begin
+            fail($sformatf("address of write %0d (0x%02h) not taken", i, addresses[i]));
+            break;
+          end
+        end
+      end
+      begin
+        foreach (values[i]) begin
+          int waited;
+          bit taken;
+          waited = 0;
+          repeat (data_gaps[i]) @(posedge axil_clk);
+          s_axil_wdata <= values[i];
+          s_axil_wstrb <= 4'hf;
+          s_axil_wvalid <= 1'b1;
+          do begin
+            @(posedge axil_clk);
+            waited++;
+            taken = (s_axil_wvalid && s_axil_wready);
+          end while (!taken && waited < 200);
+          s_axil_wvalid <= 1'b0;
+          if (!taken) begin
+            fail($sformatf("data of write %0d (0x%08h) not taken", i, values[i]));
+            break;
+          end
+        end
+      end
+      begin
+        foreach (response_gaps[i]) begin
+          int waited;
+          bit taken;
+          waited = 0;
+          if (response_gaps[i] == 0) begin
+            s_axil_bready <= 1'b1;
+          end else begin
+            s_axil_bready <= 1'b0;
+            do begin
+              @(posedge axil_clk);
+              waited++;
+              taken = s_axil_bvalid;
+            end while (!taken && waited < 200);
+            repeat (response_gaps[i] - 1) @(posedge axil_clk);
+            s_axil_bready <= 1'b1;
+          end
+          do begin
+            @(posedge axil_clk);
+            waited++;
+            taken = (s_axil_bvalid && s_axil_bready);
+          end while (!taken && waited < 200);
+          if (!taken) begin
+            fail($sformatf("no response to write %0d of %0d", i, addresses.size()));
+            break;
+          end
+          responses++;
+        end
+        s_axil_bready <= 1'b0;
+      end
+    join
+    write_busy = 0;
+    if (responses != addresses.size()) begin
+      fail($sformatf("%0d responses to %0d writes", responses, addresses.size()));
+    end
+  endtask
+
   task automatic read_reg(input logic [7:0] addr, output logic [31:0] data);
     bit done;
     lite_read(addr, data, done);
@@ -1040,9 +1141,292 @@ module struma_bev_tb;
     return tile;
   endfunction
 
+  // One pipe of every lane sends the whole tile to one bank, and the other
+  // pipe's pillars are invalid
+  function automatic tile_c shared_bank_tile(coef_set_t set, int groups, int bank, int pipe);
+    tile_c       tile = new_tile($sformatf("bank %0d from pipe %0d", bank, pipe));
+    logic [31:0] position;
+    blank_beats(tile.beats, 3 * groups);
+    for (int s = 0; s < SWEEPS; s++) begin
+      for (int p = 0; p < 4 * groups; p++) begin
+        if (p % 2 == pipe) begin
+          // Retry until the pillar lands, so that every stream sends the same count
+          for (int attempt = 0; attempt < 100; attempt++) begin
+            position = position_for_cell(set[s], bank + 8 * random_range(0, 63));
+            if (position[31]) break;
+          end
+          if (!position[31]) fail($sformatf("no position of sweep %0d reaches bank %0d", s, bank));
+        end else begin
+          position = position_for_cell(set[s], random_range(0, 511));
+          position[31] = 1'b0;
+        end
+        put_pillar(tile.beats, s, p, position, random64() | 64'h0101_0101_0101_0101);
+      end
+    end
+    return tile;
+  endfunction
+
   function automatic tile_c beats_tile(beat_t beats [$], string label);
     tile_c tile = new_tile(label);
     tile.beats = beats;
+    return tile;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Pillars on rotated cell edges
+
+  localparam longint CELL_UNITS = 64'sd1 << 18;
+  localparam longint SHIFT_UNITS = 64'sd1 << 14;
+
+  // Edge pillars placed so far, by sweep, pipe and axis (0 columns, 1 rows),
+  // and by sweep, pipe and offset from the edge (-1, 0, +1)
+  int edge_pillars [SWEEPS][2][2];
+  int edge_offsets [SWEEPS][2][3];
+
+  function automatic longint floor_div(longint numerator, longint denominator);
+    if (denominator < 0) begin
+      numerator = -numerator;
+      denominator = -denominator;
+    end
+    if (numerator >= 0) return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  function automatic longint ceil_div(longint numerator, longint denominator);
+    return -floor_div(-numerator, denominator);
+  endfunction
+
+  // Return g = gcd(a, b) > 0 with a * p + b * q = g
+  function automatic longint extended_gcd(longint a, longint b, output longint p, output longint q);
+    longint r0 = (a < 0) ? -a : a;
+    longint r1 = (b < 0) ? -b : b;
+    longint s0 = 1;
+    longint s1 = 0;
+    longint t0 = 0;
+    longint t1 = 1;
+    longint quotient;
+    longint swap;
+    while (r1 != 0) begin
+      quotient = r0 / r1;
+      swap = r0 - quotient * r1; r0 = r1; r1 = swap;
+      swap = s0 - quotient * s1; s0 = s1; s1 = swap;
+      swap = t0 - quotient * t1; t0 = t1; t1 = swap;
+    end
+    p = (a < 0) ? -s0 : s0;
+    q = (b < 0) ? -t0 : t0;
+    return r0;
+  endfunction
+
+  // Narrow t so that start + step * t stays within a 14-bit position
+  function automatic void bound_steps(longint start, longint step, inout longint t_low, inout longint t_high);
+    longint low_bound;
+    longint high_bound;
+    if (step > 0) begin
+      low_bound = ceil_div(-8192 - start, step);
+      high_bound = floor_div(8191 - start, step);
+    end else if (step < 0) begin
+      low_bound = ceil_div(8191 - start, step);
+      high_bound = floor_div(-8192 - start, step);
+    end else begin
+      low_bound = (start >= -8192 && start <= 8191) ? t_low : t_high + 1;
+      high_bound = t_high;
+    end
+    if (low_bound > t_low) t_low = low_bound;
+    if (high_bound < t_high) t_high = high_bound;
+  endfunction
+
+  // Find every x, y in the position range with a * x + b * y = total
+  function automatic void solve_line(longint a, longint b, longint total, ref int xs [$], ref int ys [$]);
+    longint g;
+    longint p;
+    longint q;
+    longint x0;
+    longint y0;
+    longint t_low = -(64'sd1 << 40);
+    longint t_high = 64'sd1 << 40;
+    g = extended_gcd(a, b, p, q);
+    if (g == 0 || total % g != 0) return;
+    x0 = p * (total / g);
+    y0 = q * (total / g);
+    bound_steps(x0, b / g, t_low, t_high);
+    bound_steps(y0, -a / g, t_low, t_high);
+    for (longint t = t_low; t <= t_high && t < t_low + 4; t++) begin
+      xs.push_back(int'(x0 + (b / g) * t));
+      ys.push_back(int'(y0 - (a / g) * t));
+    end
+  endfunction
+
+  function automatic longint rotated_u(coef_t c, int x, int y);
+    return longint'($signed(c.cos)) * x - longint'($signed(c.sin)) * y + (longint'($signed(c.tx)) <<< 14);
+  endfunction
+
+  function automatic longint rotated_v(coef_t c, int x, int y);
+    return longint'($signed(c.sin)) * x + longint'($signed(c.cos)) * y + (longint'($signed(c.ty)) <<< 14);
+  endfunction
+
+  // A rotation whose cos and sin share no factor, so every offset is reachable
+  function automatic coef_t coprime_rotation();
+    coef_t  c;
+    longint p;
+    longint q;
+    do begin
+      c = random_coef(0);
+    end while (c.cos == 0 || c.sin == 0 || extended_gcd($signed(c.cos), $signed(c.sin), p, q) != 1);
+    return c;
+  endfunction
+
+  // Put one pillar of a sweep exactly on an edge or one unit to either side,
+  // and move the tile so that its other coordinate lands mid-cell. Rows are
+  // edges of v, columns edges of u.
+  function automatic bit force_edge_pillar(inout coef_t c, input bit on_rows, output int x, output int y);
+    int     xs [$];
+    int     ys [$];
+    int     pick;
+    int     edge_index;
+    longint offset;
+    longint other;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      xs = {};
+      ys = {};
+      offset = longint'(random_range(-1, 1));
+      if (on_rows) begin
+        edge_index = random_range(0, 16);
+        c.ty = 18'(random_range(-4096, 4095));
+        solve_line($signed(c.sin), $signed(c.cos),
+                   edge_index * CELL_UNITS + offset - longint'($signed(c.ty)) * SHIFT_UNITS, xs, ys);
+      end else begin
+        edge_index = random_range(0, 32);
+        c.tx = 18'(random_range(-4096, 4095));
+        solve_line($signed(c.cos), -longint'($signed(c.sin)),
+                   edge_index * CELL_UNITS + offset - longint'($signed(c.tx)) * SHIFT_UNITS, xs, ys);
+      end
+      if (xs.size() == 0) continue;
+      pick = random_range(0, xs.size() - 1);
+      x = xs[pick];
+      y = ys[pick];
+      if (on_rows) begin
+        c.tx = 18'(0);
+        other = rotated_u(c, x, y);
+        c.tx = 18'(floor_div(random_range(0, 31) * CELL_UNITS + CELL_UNITS / 2 - other, SHIFT_UNITS));
+      end else begin
+        c.ty = 18'(0);
+        other = rotated_v(c, x, y);
+        c.ty = 18'(floor_div(random_range(0, 15) * CELL_UNITS + CELL_UNITS / 2 - other, SHIFT_UNITS));
+      end
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every other position on an edge of the tile's cells, or one unit off it,
+  // whose other coordinate falls inside the tile
+  function automatic void find_edge_pillars(coef_t c, ref int xs [$], ref int ys [$], ref bit rows [$]);
+    int     line_x [$];
+    int     line_y [$];
+    longint u;
+    longint v;
+    for (int on_rows = 0; on_rows < 2; on_rows++) begin
+      for (int edge_index = 0; edge_index <= (on_rows ? 16 : 32); edge_index++) begin
+        for (longint offset = -1; offset <= 1; offset++) begin
+          line_x = {};
+          line_y = {};
+          if (on_rows) begin
+            solve_line($signed(c.sin), $signed(c.cos),
+                       edge_index * CELL_UNITS + offset - longint'($signed(c.ty)) * SHIFT_UNITS, line_x, line_y);
+          end else begin
+            solve_line($signed(c.cos), -longint'($signed(c.sin)),
+                       edge_index * CELL_UNITS + offset - longint'($signed(c.tx)) * SHIFT_UNITS, line_x, line_y);
+          end
+          foreach (line_x[i]) begin
+            u = rotated_u(c, line_x[i], line_y[i]);
+            v = rotated_v(c, line_x[i], line_y[i]);
+            if (on_rows ? (u >= 0 && u < 32 * CELL_UNITS) : (v >= 0 && v < 16 * CELL_UNITS)) begin
+              xs.push_back(line_x[i]);
+              ys.push_back(line_y[i]);
+              rows.push_back(on_rows);
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Check a pillar against the edge that it was placed on, and count it
+  function automatic void note_edge_pillar(coef_t c, int s, int p, int x, int y, bit on_rows);
+    longint u;
+    longint v;
+    longint distance;
+    int     expected;
+    u = rotated_u(c, x, y);
+    v = rotated_v(c, x, y);
+    distance = on_rows ? v - (floor_div(v + 1, CELL_UNITS) * CELL_UNITS) : u - (floor_div(u + 1, CELL_UNITS) * CELL_UNITS);
+    if (distance < -1 || distance > 1) begin
+      fail($sformatf("sweep %0d pillar %0d is %0d units from its edge", s, p, distance));
+    end
+    expected = -1;
+    if (u >= 0 && u < 32 * CELL_UNITS && v >= 0 && v < 16 * CELL_UNITS) begin
+      expected = 32 * int'(v / CELL_UNITS) + int'(u / CELL_UNITS);
+    end
+    if (pillar_cell(pack_position(x, y, 1'b1), c) != expected) begin
+      fail($sformatf("model puts the edge pillar x %0d y %0d of sweep %0d in cell %0d, expected %0d",
+                     x, y, s, pillar_cell(pack_position(x, y, 1'b1), c), expected));
+    end
+    edge_pillars[s][p % 2][on_rows]++;
+    if (distance >= -1 && distance <= 1) edge_offsets[s][p % 2][distance + 1]++;
+  endfunction
+
+  // Rotated tiles whose pillars sit on cell edges in every lane and pipe
+  function automatic tile_c edge_tile(inout coef_set_t set, input int groups, input int round);
+    tile_c tile = new_tile($sformatf("edge round %0d", round));
+    int    xs [$];
+    int    ys [$];
+    bit    rows [$];
+    int    x;
+    int    y;
+    int    pick;
+    int    slot;
+    bit    on_rows;
+    coef_t coef;
+    int    free_slots [$];
+    blank_beats(tile.beats, 3 * groups);
+    for (int s = 0; s < SWEEPS; s++) begin
+      coef = coprime_rotation();
+      on_rows = ((round / 2 + s) % 2) == 0;
+      if (!force_edge_pillar(coef, on_rows, x, y)) begin
+        fail($sformatf("no edge pillar found for sweep %0d", s));
+      end
+      set[s] = coef;
+      slot = (round + s) % 2;
+      put_pillar(tile.beats, s, slot, pack_position(x, y, 1'b1), random64() | 64'h0101_0101_0101_0101);
+      note_edge_pillar(set[s], s, slot, x, y, on_rows);
+
+      // Fill the other slots with whatever edge pillars the set allows
+      xs = {};
+      ys = {};
+      rows = {};
+      find_edge_pillars(set[s], xs, ys, rows);
+      free_slots = {};
+      for (int p = 0; p < 4 * groups; p++) begin
+        if (p != slot) free_slots.push_back(p);
+      end
+      while (free_slots.size() > 0) begin
+        pick = random_range(0, free_slots.size() - 1);
+        slot = free_slots[pick];
+        free_slots.delete(pick);
+        if (xs.size() > 0) begin
+          pick = random_range(0, xs.size() - 1);
+          put_pillar(tile.beats, s, slot, pack_position(xs[pick], ys[pick], 1'b1),
+                     random64() | 64'h0101_0101_0101_0101);
+          note_edge_pillar(set[s], s, slot, xs[pick], ys[pick], rows[pick]);
+          xs.delete(pick);
+          ys.delete(pick);
+          rows.delete(pick);
+        end else begin
+          put_pillar(tile.beats, s, slot, position_for_cell(set[s], random_range(0, 511)),
+                     random64() | 64'h0101_0101_0101_0101);
+        end
+      end
+    end
     return tile;
   endfunction
 
@@ -1592,7 +1976,83 @@ module struma_bev_tb;
       end
       $display("[%s] round %0d checked", test_name, round);
     end
+
+    // Rotated pillars on cell edges, in every lane and both pipes
+    for (int round = 0; round < 24; round++) begin
+      tile = edge_tile(set, 2, round);
+      load_set(set);
+      push_tile(tile);
+      wait_idle(5000, "an edge tile");
+    end
+    for (int s = 0; s < SWEEPS; s++) begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        $display("[%s] lane %0d pipe %0d: %0d pillars on column edges, %0d on row edges, %0d/%0d/%0d %s",
+                 test_name, s, pipe, edge_pillars[s][pipe][0], edge_pillars[s][pipe][1],
+                 edge_offsets[s][pipe][0], edge_offsets[s][pipe][1], edge_offsets[s][pipe][2],
+                 "one unit below, on and above");
+        if (edge_pillars[s][pipe][0] < 4 || edge_pillars[s][pipe][1] < 4
+            || edge_offsets[s][pipe][0] < 4 || edge_offsets[s][pipe][1] < 4 || edge_offsets[s][pipe][2] < 4) begin
+          fail($sformatf("lane %0d pipe %0d saw too few edge pillars", s, pipe));
+        end
+      end
+    end
     check_counters("after boundary tiles");
+  endtask
+
+  // Write orderings on the AXI4-Lite slave, each write read back once
+  task automatic lite_write_orders();
+    logic [7:0]  addresses [$];
+    logic [31:0] values [$];
+    int          address_gaps [$];
+    int          data_gaps [$];
+    int          response_gaps [$];
+    int          index;
+    int          count;
+    logic [31:0] expected [16];
+    bit          written [16];
+
+    for (int order = 0; order < 12; order++) begin
+      addresses = {};
+      values = {};
+      address_gaps = {};
+      data_gaps = {};
+      response_gaps = {};
+      written = '{default: 0};
+      count = (order < 10) ? 4 : 24;
+      for (int i = 0; i < count; i++) begin
+        index = (order < 10) ? 4 * i + order % 4 : random_range(0, 15);
+        addresses.push_back(8'(4 * index));
+        // Flip at least the lowest bit, so that a lost write shows
+        expected[index] = (written[index] ? expected[index] : staging_now[index]) ^ random32() ^ 32'h1;
+        expected[index] &= (index % 4 < 2) ? 32'h0000_ffff : 32'h0003_ffff;
+        written[index] = 1;
+        values.push_back(expected[index] | (random32() & 32'hfffc_0000));
+        case (order)
+          // Address and data together
+          0: begin address_gaps.push_back(0); data_gaps.push_back(0); response_gaps.push_back(0); end
+          // Data ahead of the address by one to three edges
+          1, 2, 3: begin address_gaps.push_back(order); data_gaps.push_back(0); response_gaps.push_back(0); end
+          // Address ahead of the data
+          4, 5, 6: begin address_gaps.push_back(0); data_gaps.push_back(order - 3); response_gaps.push_back(0); end
+          // The next write offered while a response waits
+          7: begin address_gaps.push_back(0); data_gaps.push_back(0); response_gaps.push_back(4); end
+          8: begin address_gaps.push_back(0); data_gaps.push_back(2); response_gaps.push_back(3); end
+          9: begin address_gaps.push_back(2); data_gaps.push_back(0); response_gaps.push_back(2); end
+          // Back to back, then random timing on every channel
+          10: begin address_gaps.push_back(0); data_gaps.push_back(0); response_gaps.push_back(0); end
+          default: begin
+            address_gaps.push_back(random_range(0, 3));
+            data_gaps.push_back(random_range(0, 3));
+            response_gaps.push_back(random_range(0, 3));
+          end
+        endcase
+      end
+      $display("[%s] write order %0d: %0d writes", test_name, order, count);
+      lite_write_stream(addresses, values, address_gaps, data_gaps, response_gaps);
+      for (int i = 0; i < 16; i++) begin
+        if (written[i]) expect_reg(8'(4 * i), expected[i], $sformatf("staging %0d after write order %0d", i, order));
+      end
+    end
   endtask
 
   // Register map, strobes, read-only and unused addresses
@@ -1625,6 +2085,8 @@ module struma_bev_tb;
       lite_write(8'(4 * i), random32(), 4'(random_range(0, 15)), strobe_done);
       read_reg(8'(4 * i), data);
     end
+
+    lite_write_orders();
 
     // Read-only, write-only and unused addresses
     write_reg(ADDR_SETS, 32'hffff_ffff);
@@ -1681,6 +2143,28 @@ module struma_bev_tb;
     $display("[%s] eight updates to one bank cost %0d conflict cycles", test_name, data - conflicts);
     if (data - conflicts < 1 || data - conflicts > 7) begin
       fail($sformatf("CONFLICTS rose by %0d for eight updates to one bank", data - conflicts));
+    end
+
+    // Four streams share one bank for a whole tile. Round-robin serves them in
+    // turn, so all four stay backlogged and some update waits in every cycle
+    // but the last few of the scatter.
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int updates;
+        read_reg(ADDR_CONFLICTS, conflicts);
+        tile = shared_bank_tile(set, 32, bank, pipe);
+        push_tile(tile);
+        wait_idle(5000, "a shared-bank tile");
+        read_reg(ADDR_CONFLICTS, data);
+        updates = 0;
+        for (int s = 0; s < SWEEPS; s++) updates += tile.results[0].kept[s];
+        $display("[%s] %0d updates from pipe %0d to bank %0d cost %0d conflict cycles", test_name, updates,
+                 pipe, bank, data - conflicts);
+        if (data - conflicts < updates - 16 || data - conflicts > updates - 1) begin
+          fail($sformatf("CONFLICTS rose by %0d for %0d updates that four streams sent to bank %0d",
+                         data - conflicts, updates, bank));
+        end
+      end
     end
 
     // Tile counters and STATUS after rst_n
