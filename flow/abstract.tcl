@@ -1,14 +1,28 @@
 # Partition abstract for one corner
 
 source [file join [file dirname [info script]] kit.tcl]
-load_stage 6_place
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_place"}]
+set view_dir $layout_dir
+if {$stage eq "6_place"} {
+  load_stage $stage
+  estimate_parasitics -placement
+} else {
+  # Time the routed partition on its own extracted wires and built tree
+  set ::clock_tree_built 1
+  load_stage $stage
+  set_propagated_clock [all_clocks]
+  set view_dir $layout_dir/routed
+  file mkdir $view_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $view_dir/${level}_$corner.spef
+  read_spef $view_dir/${level}_$corner.spef
+}
 
 # Write the timing view of the one corner loaded. The SDC was read without
 # its driving cells, which the model would fold into every arc.
-write_timing_model -library_name ${level}_$corner -cell_name $level $layout_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 
 # Write the LEF once, from the slow session
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $layout_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

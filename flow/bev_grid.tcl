@@ -58,7 +58,9 @@ foreach bank $bank_names {
   set column [expr {$bank_index % 4}]
   set y [lindex $row_bottom $row]
   set x [snap_down [expr {$core_margin + $column * $pair_width}] $site_width]
-  set east_x [snap_down [expr {$core_margin + ($column + 1) * $pair_width - $macro_width}] $site_width]
+  # Leave a site between this pair and the next, since macros 10 nm apart
+  # break the spacing of their M1 to M3 obstructions
+  set east_x [snap_down [expr {$core_margin + ($column + 1) * $pair_width - $macro_width - $site_width}] $site_width]
   lassign [dict get $banks $bank] west_macro east_macro
   place_macro_at $west_macro $x $y MY
   place_macro_at $east_macro $east_x $y R0

@@ -29,30 +29,43 @@ proc read_kit_lef {} {
 }
 
 # Read every flavour, because synthesis may mix them. The macros have typical
-# views only, so that file stands in at every corner.
-proc read_kit_liberty {corner} {
+# views only, so that file stands in at every corner. With a scene name the
+# files go to that corner of a session that defines several.
+proc read_kit_liberty {corner {scene ""}} {
   global platform macro_names
   set nldm $platform/lib/NLDM
+  set scene_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       foreach file [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-        read_liberty $file
+        read_liberty {*}$scene_args $file
       }
     }
   }
   foreach macro $macro_names {
-    read_liberty $nldm/$macro.lib
+    read_liberty {*}$scene_args $nldm/$macro.lib
   }
 }
 
-proc read_partition_views {corner} {
+# The top reads the partitions' placed views up to placement, and their
+# routed views from the clock tree on
+proc partition_view {partition suffix} {
+  set dir $::env(BUILD_DIR)/$partition/layout
+  if {[info exists ::env(ROUTED_VIEWS)]} {
+    return $dir/routed/$partition$suffix
+  }
+  return $dir/$partition$suffix
+}
+
+proc read_partition_views {corner {scene ""}} {
   global partition_names
+  set scene_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach partition $partition_names {
-    read_lef $::env(BUILD_DIR)/$partition/layout/$partition.lef
+    read_lef [partition_view $partition .lef]
   }
   if {$corner ne ""} {
     foreach partition $partition_names {
-      read_liberty $::env(BUILD_DIR)/$partition/layout/${partition}_$corner.lib
+      read_liberty {*}$scene_args [partition_view $partition _$corner.lib]
     }
   }
 }
@@ -81,6 +94,60 @@ proc load_stage {stage} {
     read_partition_views $corner
   }
   read_kit_liberty $corner
+  read_db $layout_dir/$stage.odb
+  read_sdc $::env(SDC)
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# Buffer each input port that drives more than one load or a cell that is
+# no buffer, and return the count. With buffers_pass set, a port that drives
+# buffers alone is left as it is.
+proc buffer_input_ports {{buffers_pass 0}} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {$buffers_pass && [lsearch -not [lmap load $loads {string match BUF* [[[$load getInst] getMaster] getName]}] 1] < 0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$count -net_name port_net_$count
+    incr count
+  }
+  return $count
+}
+
+# Keep every input port net that reaches a single cell as it is
+proc hold_input_port_nets {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 1} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+
+# Load a stage with the slow and the fast corner, for repair after the tree
+proc load_stage_corners {stage {corners {SS FF}}} {
+  global layout_dir level
+  read_kit_lef
+  if {$level eq "struma_bev"} {
+    foreach partition {bev_lane bev_grid} {
+      read_lef [partition_view $partition .lef]
+    }
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    if {$level eq "struma_bev"} {
+      foreach partition {bev_lane bev_grid} {
+        read_liberty -corner $corner [partition_view $partition _$corner.lib]
+      }
+    }
+    read_kit_liberty $corner $corner
+  }
   read_db $layout_dir/$stage.odb
   read_sdc $::env(SDC)
   set_kit_rc

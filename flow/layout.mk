@@ -4,13 +4,16 @@
 # inputs, rewritten only when their content changes, and reruns only then.
 
 LAYOUT_THREADS ?= 8
+LAYOUT_CPUS ?= 0-7
 LAYOUT_CORNERS := SS FF TT
 LAYOUT_PARTITIONS := bev_lane bev_grid
+LAYOUT_LEVELS := bev_lane bev_grid struma_bev
 PICTURE_EXE ?= openroad
 
 layout_dir = build/$(1)/layout
 layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
+routed_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/routed/abstract.sha)
 
 # Rewrite a stamp only when the hash of the named files changes
 define layout_stamp
@@ -26,9 +29,9 @@ define run_layout
 		LAYOUT_DIR=$(abspath $(call layout_dir,$(1))) \
 		NETLIST=$(abspath build/$(1)/synth/synth.v) \
 		SDC=$(abspath constraints/$(1)_func.sdc) \
-		THREADS=$(LAYOUT_THREADS) $(3) \
-		$(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
-		|| { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
+		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) \
+		taskset -c $(LAYOUT_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
+		|| { tail -20 $(abspath $(call layout_dir,$(1)))/$(2).log; exit 1; }
 endef
 
 .PHONY: LAYOUT_FORCE
@@ -100,6 +103,64 @@ abstract-views-%: LAYOUT_FORCE
 	$(call run_layout,$*,abstract,CORNER=FF SDC_NO_DRIVERS=1)
 	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1)
 
+# Clock tree and repair at the slow and fast corners
+.PRECIOUS: build/%/layout/7_cts.sha build/%/layout/7_cts.odb build/%/layout/8_route.sha build/%/layout/8_route.odb \
+	build/%/layout/9_final.sha build/%/layout/final.odb
+build/%/layout/7_cts.sha: build/%/layout/6_place.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/clock_tree.tcl \
+		$(if $(filter struma_bev,$*),$(routed_views)))
+
+# The top is placed on the partitions' placed views, and takes their routed
+# views from the clock tree on
+build/struma_bev/layout/7_cts.sha: $(routed_views)
+build/struma_bev/layout/7_cts.odb build/struma_bev/layout/8_route.odb build/struma_bev/layout/final.odb: LAYOUT_ENV = ROUTED_VIEWS=1
+
+build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
+	$(call run_layout,$*,clock_tree)
+
+# Global route, repair on it, detailed route and fill
+build/%/layout/8_route.sha: build/%/layout/7_cts.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/route.tcl)
+
+build/%/layout/8_route.odb: build/%/layout/8_route.sha
+	$(call run_layout,$*,route)
+
+# Final database, DEF and netlist, timing on extracted parasitics, GDS. A
+# failed merge removes final.odb, so that the next run merges again.
+build/%/layout/9_final.sha: build/%/layout/8_route.odb LAYOUT_FORCE
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/final.tcl flow/merge_gds.py \
+		$(if $(filter struma_bev,$*),$(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/final.gds)))
+
+build/%/layout/final.odb: build/%/layout/9_final.sha
+	$(call run_layout,$*,final)
+	@echo "layout: $* GDS"
+	@cd $(call layout_dir,$*) && env LEVEL=$* BUILD_DIR=$(abspath build) LAYOUT_DIR=$(abspath $(call layout_dir,$*)) \
+		$(GDS_MERGE_EXE) -zz -r $(abspath flow/merge_gds.py) > merge_gds.log 2>&1 \
+		|| { tail -20 $(abspath $(call layout_dir,$*))/merge_gds.log; rm -f $(abspath $@); exit 1; }
+	@grep '^merge_gds:' $(call layout_dir,$*)/merge_gds.log
+
+GDS_MERGE_EXE ?= klayout
+
+# Routed abstracts, one session a corner, in routed/ beside the placed ones
+build/%/layout/routed/abstract.sha: build/%/layout/final.odb LAYOUT_FORCE
+	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl flow/abstract.tcl)
+	@if [ ! -f $@ ] || [ $@.inputs -nt $@ ]; then \
+		$(MAKE) --no-print-directory routed-views-$*; \
+		cat build/$*/layout/routed/$*.lef $(foreach corner,$(LAYOUT_CORNERS),build/$*/layout/routed/$*_$(corner).lib) | sha256sum > $@.new; \
+		if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi; \
+	fi
+
+routed-views-%: LAYOUT_FORCE
+	$(call run_layout,$*,abstract,CORNER=SS SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
+	$(call run_layout,$*,abstract,CORNER=FF SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
+	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
+
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) final-$(level)) \
+	$(foreach level,$(LAYOUT_PARTITIONS),routed-abstract-$(level))
+$(foreach level,$(LAYOUT_LEVELS),cts-$(level)): cts-%: build/%/layout/7_cts.odb
+$(foreach level,$(LAYOUT_LEVELS),final-$(level)): final-%: build/%/layout/final.odb
+$(foreach level,$(LAYOUT_PARTITIONS),routed-abstract-$(level)): routed-abstract-%: build/%/layout/routed/abstract.sha
+
 # Picture of the placed level
 build/%/layout/6_place.png: build/%/layout/6_place.odb
 	@echo "layout: $* picture"
@@ -121,6 +182,27 @@ build/%/layout/7_congestion.png: build/%/layout/7_global_route.odb
 		QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/congestion.tcl) > congestion.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$*)/congestion.log; exit 1; }
 
+# Pictures of the routed top and of the congestion of the grid after the
+# clock tree and repair, copied into the documents
+build/struma_bev/layout/final.png: build/struma_bev/layout/final.odb
+	@echo "layout: struma_bev routed picture"
+	@cd $(call layout_dir,struma_bev) && env LEVEL=struma_bev BUILD_DIR=$(abspath build) ROUTED_VIEWS=1 PICTURE_RESOLUTION=0.4 \
+		PICTURE_DEF=$(abspath build/struma_bev/layout/final.def) PICTURE_PNG=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) $(PICTURE_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/picture.tcl) > final_picture.log 2>&1 \
+		|| { tail -20 $(abspath $(call layout_dir,struma_bev))/final_picture.log; exit 1; }
+
+build/bev_grid/layout/8_congestion.png: build/bev_grid/layout/8_route.odb
+	@echo "layout: bev_grid congestion map after the clock tree"
+	@cd $(call layout_dir,bev_grid) && env LEVEL=bev_grid PICTURE_DEF=$(abspath build/bev_grid/layout/8_global_route.def) PICTURE_PNG=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) $(PICTURE_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/congestion.tcl) > congestion_routed.log 2>&1 \
+		|| { tail -20 $(abspath $(call layout_dir,bev_grid))/congestion_routed.log; exit 1; }
+
+.PHONY: layout-images
+layout-images: build/struma_bev/layout/final.png build/bev_grid/layout/8_congestion.png
+	@mkdir -p doc/images
+	cp build/struma_bev/layout/final.png doc/images/routed_top.png
+	cp build/bev_grid/layout/8_congestion.png doc/images/grid_congestion.png
+
 .PHONY: route-bev_grid congestion-bev_grid
 route-bev_grid: build/bev_grid/layout/7_global_route.odb
 congestion-bev_grid: build/bev_grid/layout/7_congestion.png
@@ -128,7 +210,6 @@ congestion-bev_grid: build/bev_grid/layout/7_congestion.png
 GRID_FAULT_DIR = $(abspath build/bev_grid/layout/fault)
 
 # Targets per level
-LAYOUT_LEVELS := bev_lane bev_grid struma_bev
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) picture-$(level) floorplan-check-$(level)) \
 	$(foreach level,$(LAYOUT_PARTITIONS),abstract-$(level)) floorplan-check floorplan-check-fault ci-grid-place ci-grid-place-fault
 

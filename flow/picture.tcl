@@ -9,8 +9,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 if {$::env(LEVEL) eq "struma_bev"} {
+  set view_dir [expr {[info exists ::env(ROUTED_VIEWS)] ? "routed/" : ""}]
   foreach partition {bev_lane bev_grid} {
-    read_lef $::env(BUILD_DIR)/$partition/layout/$partition.lef
+    read_lef $::env(BUILD_DIR)/$partition/layout/$view_dir$partition.lef
   }
 }
 read_def $::env(PICTURE_DEF)
@@ -27,4 +28,5 @@ foreach net [$block getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

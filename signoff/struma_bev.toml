@@ -63,15 +63,15 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "bev_lane"
-lef = "build/bev_lane/layout/bev_lane.lef"
+lef = "build/bev_lane/layout/routed/bev_lane.lef"
 gds = "build/bev_lane/layout/final.gds"
-lib = { slow = "build/bev_lane/layout/bev_lane_SS.lib", typical = "build/bev_lane/layout/bev_lane_TT.lib", fast = "build/bev_lane/layout/bev_lane_FF.lib" }
+lib = { slow = "build/bev_lane/layout/routed/bev_lane_SS.lib", typical = "build/bev_lane/layout/routed/bev_lane_TT.lib", fast = "build/bev_lane/layout/routed/bev_lane_FF.lib" }
 
 [[macro]]
 name = "bev_grid"
-lef = "build/bev_grid/layout/bev_grid.lef"
+lef = "build/bev_grid/layout/routed/bev_grid.lef"
 gds = "build/bev_grid/layout/final.gds"
-lib = { slow = "build/bev_grid/layout/bev_grid_SS.lib", typical = "build/bev_grid/layout/bev_grid_TT.lib", fast = "build/bev_grid/layout/bev_grid_FF.lib" }
+lib = { slow = "build/bev_grid/layout/routed/bev_grid_SS.lib", typical = "build/bev_grid/layout/routed/bev_grid_TT.lib", fast = "build/bev_grid/layout/routed/bev_grid_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

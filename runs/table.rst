@@ -1,0 +1,189 @@
+Layout runs
+===========
+
+Setup is at SS and hold at FF, in ps. Figures of a routed stage come from
+timing on extracted wires, those of ``7_cts`` from placement estimates and
+those of a run stopped at ``8_global_route`` from global routes. Area is the
+design area of standard cells and macros without fill, in um2, and at the top
+it counts the partitions as macros. Paths through the SRAMs and register files
+are estimates, because their timing views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+   * - 03, macro on the nearest leaf
+     - ``bev_lane``
+     - ``7_cts``
+     - +35.9
+     - 0
+     - +8.0
+     - not routed
+     - not routed
+     - 4,359
+   * - 03, macro on its own buffer
+     - ``bev_lane``
+     - ``7_cts``
+     - +24.5
+     - 0
+     - +7.6
+     - not routed
+     - not routed
+     - 4,359
+   * - 04, first route
+     - ``bev_grid``
+     - ``8_route``, not closed
+     - +9.2 (global routes)
+     - 0
+     - +8.4 (global routes)
+     - 0
+     - 1,677
+     - 10,193
+   * - 04, macro gap, placement
+     - ``bev_grid``
+     - ``6_place``
+     - +38.0 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,913
+   * - 04, macro gap, top placed on the new grid view
+     - ``struma_bev``
+     - ``6_place``
+     - +29.7 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 53,007
+   * - 04, V4 strip and macro gap
+     - ``bev_grid``
+     - ``8_route``
+     - +2.7 (global routes)
+     - 0
+     - +8.1 (global routes)
+     - 0
+     - 0
+     - 10,193
+   * - 05, without parasitics
+     - ``bev_lane``
+     - ``final``
+     - +79.5
+     - 0
+     - -6.8
+     - 0
+     - 0
+     - 4,383
+   * - 05, with the SPEF read
+     - ``bev_lane``
+     - ``final``
+     - +26.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,383
+   * - 05, without parasitics
+     - ``bev_grid``
+     - ``final``
+     - +12.2
+     - 0
+     - -7.4
+     - 0
+     - 0
+     - 10,193
+   * - 05, with the SPEF read
+     - ``bev_grid``
+     - ``final``
+     - +0.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 10,193
+   * - 06, port buffers held
+     - ``bev_lane``
+     - ``final``, routed views
+     - +37.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,383
+   * - 06, port buffers held
+     - ``bev_grid``
+     - ``final``, routed views
+     - +1.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,229
+   * - 07, no port buffers
+     - ``struma_bev``
+     - ``final``
+     - +56.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not kept
+   * - 07, ports buffered and held in ``7_cts``
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -74.0
+     - -6,060
+     - +10.7
+     - 0
+     - not routed
+     - not kept
+   * - 07, ports held after repair on global routes
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -44.7
+     - -680
+     - +6.5
+     - 0
+     - not routed
+     - not kept
+   * - 07, input ports buffered after repair on global routes
+     - ``struma_bev``
+     - ``final``
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,131
+   * - 08, output ports buffered too
+     - ``struma_bev``
+     - ``final``
+     - +18.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 54,154
+   * - 08, early taps held to 35 ps ahead of the mean
+     - ``struma_bev``
+     - ``final``
+     - +54.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 53,893
+
+The pictures ``doc/images/routed_top.png`` and
+``doc/images/grid_congestion.png`` are made by ``make layout-images`` from the
+layouts of the last rows, the top from its ``final.def`` and the grid's
+congestion map from its ``8_global_route.def``.
