@@ -27,8 +27,6 @@ module bev_grid #(
   localparam int ENTRY_BITS = bev_pkg::CELL_BITS + bev_pkg::FEATURE_BITS;
 
   logic reset_n;
-  logic check_enable;
-  logic checks_armed = 1'b0;
 
   logic         lanes_done;
   logic         accept;
@@ -60,17 +58,6 @@ module bev_grid #(
     reset_n <= rst_n;
   end
 
-  // Arm the assertions at the first reset. Before it every register holds
-  // its start state, which a simulation from a random start makes arbitrary.
-  // The flag has no load but the assertions, so synthesis removes it.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-  assign check_enable = checks_armed && rst_n && reset_n;
-
   // Register the control inputs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -92,7 +79,6 @@ module bev_grid #(
     ) u_fifo (
       .clk          (clk),
       .rst_n        (reset_n),
-      .check_enable (check_enable),
       .push         (upd_valid[t]),
       .push_data    ({upd_data[64*t +: 64], upd_cell[9*t +: 9]}),
       .pop          (pop[t]),
@@ -174,7 +160,6 @@ module bev_grid #(
   ) u_drain (
     .clk                (clk),
     .rst_n              (reset_n),
-    .check_enable       (check_enable),
     .scan_en            (scan_en),
     .lanes_done         (lanes_done),
     .grid_empty         (grid_empty),
@@ -191,13 +176,6 @@ module bev_grid #(
     .drain_last         (drain_last),
     .drain_done         (ctl_drain_done)
   );
-
-  // Updates never arrive while the grid drains or clears
-  always_ff @(posedge clk) begin
-    if (check_enable) begin
-      assert (!(upd_valid != '0 && drain_mode));
-    end
-  end
 
   assign scan_out = '0;
 

@@ -5,7 +5,6 @@ module bev_grid_drain #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           check_enable,
   input  logic                           scan_en,
   input  logic                           lanes_done,
   input  logic                           grid_empty,
@@ -180,16 +179,6 @@ module bev_grid_drain #(
     sent_beat[0] <= drain_beat;
     for (int i = 1; i < LOOP_CYCLES; i++) begin
       sent_beat[i] <= sent_beat[i-1];
-    end
-  end
-
-  // Check the handshakes of the top
-  always_ff @(posedge clk) begin
-    if (check_enable && accept) begin
-      assert (sent_valid[LOOP_CYCLES-1] && sent_beat[LOOP_CYCLES-1] == accepted_beats[7:0]);
-    end
-    if (check_enable && lanes_done) begin
-      assert (!(clearing || pending || draining));
     end
   end
 

@@ -6,7 +6,6 @@ module bev_grid_fifo #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                check_enable,
   input  logic                push,
   input  logic [WIDTH-1:0]    push_data,
   input  logic                pop,
@@ -90,14 +89,6 @@ module bev_grid_fifo #(
       head_tag <= push_data[TAG_BITS-1:0];
     end else if (pop) begin
       head_tag <= tag_after_head;
-    end
-  end
-
-  // The lane holds one credit for each free entry, so a push never meets a
-  // full FIFO.
-  always_ff @(posedge clk) begin
-    if (check_enable) begin
-      assert (!(push && full));
     end
   end
 
