@@ -38,7 +38,7 @@ repository that covers each one.
        the clear and an update claimed one write port in the same cycle.
      - The clear counts as the drain of tile -1, and the first scatter waits
        for it.
-     - bench ``test=reset_first_tile``
+     - bench ``test=first_tile``
    * - DR-3
      - high
      - The kit's Verilog models of the three macros OR new data into the old
@@ -131,7 +131,7 @@ repository that covers each one.
        the wrong cells.
      - Positions are two's complement, ego-centred, -512 to +511.9375 cells,
        and the integration notes require the DMA to produce that format.
-     - bench ``test=positions`` (0x1FFF, 0x2000, 0x3FFF)
+     - bench ``test=boundary`` (0x1FFF, 0x2000, 0x3FFF on both axes)
    * - DR-13
      - high
      - Drain beats carried no identity. After a refused beat, a beat already
