@@ -1,0 +1,23 @@
+# Layout tool hooks
+
+# Build the clock tree with a slew aim on the register pins and a skew bound
+proc build_clock_tree {root_buffer buffers max_slew max_skew} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers \
+    -max_slew $max_slew -max_skew $max_skew -apply_ndr half
+}
+
+# Even out the built tree after cells were hung on it, without timing
+proc repair_tree_slew {max_slew max_skew} {
+  repair_clock_tree -max_slew $max_slew -max_skew $max_skew -no_timing
+}
+
+# Repair setup and hold on extracted wires, rerouting each round
+proc repair_on_routed_wires {setup_margin hold_margin rules_file} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules_file]
+}
+
+# Timing pin of a database instance pin
+proc timing_pin {iterm} {
+  return [sta::db_to_sta_pin $iterm]
+}
