@@ -27,8 +27,7 @@ puts "clock tree: clock pins of [dict size $macro_clocks] macros taken off their
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_max_transition 100 -clock_path [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_slew 80 -max_skew 25 -apply_ndr half
+build_clock_tree BUFx16f_ASAP7_75t_L $clock_buffers 80 25
 
 # Find the leaves that buffers alone join to a net, so that a macro never
 # lands behind a clock gate
@@ -89,7 +88,7 @@ foreach {inst_name pins} $macro_clocks {
     $inst_name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 estimate_parasitics -placement
-repair_clock_tree -max_slew 80 -max_skew 25 -no_timing
+repair_tree_slew 80 25
 
 # Mean rising arrival of clock pins at the slow corner
 proc mean_arrival {pins} {
@@ -103,12 +102,16 @@ proc mean_arrival {pins} {
 # Clock the load registers from an early tap
 # The 514 load inputs have a minimum input delay of 0 ns at the mean clock
 # arrival, so registers clocked with the rest would need a hold buffer on
-# every input. Each leaf that drives load registers is copied one level up
-# the tree, and the load registers move to the copy.
+# every input. Each leaf that drives the 512 data registers gets a copy one
+# level up the tree, and the registers move to it. The copy stands at the
+# centre of its registers, because one left where the leaf stood took 50 ps
+# at FF to reach them and clocked them after the mean. The registers behind
+# s_axis_load_tvalid stay on their leaves, because its enable tree to
+# tile_coef sets the setup slack of the load port.
 if {$level eq "struma_bev"} {
   set load_inputs [get_ports {s_axis_load_tdata[*] s_axis_load_tvalid s_axis_load_tlast}]
   set load_clock_pins {}
-  foreach pin [get_fanout -from $load_inputs -endpoints_only] {
+  foreach pin [get_fanout -from [get_ports {s_axis_load_tdata[*]}] -endpoints_only] {
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin eq "NULL" || $db_pin eq ""} continue
     set clock_pin [[$db_pin getInst] findITerm CLK]
@@ -129,19 +132,26 @@ if {$level eq "struma_bev"} {
     }
     set grandparent [[[$parent_driver getInst] findITerm A] getNet]
     set tap [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_load_$tap_count]
-    lassign [$leaf_buffer getLocation] x y
-    $tap setLocation $x $y
+    set pins [lsort -unique $pins]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $tap setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     $tap setPlacementStatus PLACED
     set tap_net [odb::dbNet_create $block clknet_load_$tap_count]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $grandparent
     [$tap findITerm Y] connect $tap_net
-    foreach iterm [lsort -unique $pins] {
+    foreach iterm $pins {
       $iterm disconnect
       $iterm connect $tap_net
       incr moved
     }
-    dict set taps $tap [list $leaf [lsort -unique $pins]]
+    dict set taps $tap [list $leaf $pins]
     incr tap_count
   }
   global_connect
@@ -161,7 +171,7 @@ if {$level eq "struma_bev"} {
   set kept 0
   dict for {tap entry} $taps {
     lassign $entry leaf pins
-    set tap_mean [mean_arrival [lmap iterm $pins {sta::db_to_sta_pin $iterm}]]
+    set tap_mean [mean_arrival [lmap iterm $pins {timing_pin $iterm}]]
     if {$tap_mean >= $mean - 35.0} {
       incr kept
       continue
@@ -190,7 +200,7 @@ if {$level eq "struma_bev"} {
     if {$db_pin eq "NULL" || $db_pin eq ""} continue
     set clock_pin [[$db_pin getInst] findITerm CLK]
     if {$clock_pin eq "NULL"} continue
-    set clock_pin [sta::db_to_sta_pin $clock_pin]
+    set clock_pin [timing_pin $clock_pin]
     if {"core_clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
       dict set crossing [get_full_name $clock_pin] $clock_pin
     }
@@ -216,12 +226,6 @@ set_propagated_clock [all_clocks]
 set_max_transition 100 -clock_path [all_clocks]
 estimate_parasitics -placement
 
-# Repair at both corners
-# Leave 8 ps of hold in hand in a partition for flat timing at the top, which
-# reads hold inside a block a few ps worse than the block alone. The top keeps
-# 10 ps on every path, the load inputs among them.
-set hold_margin [dict get {bev_lane 8 bev_grid 8 struma_bev 10} $level]
-
 # Put a buffer on every input port of a partition that drives logic
 # directly, since a port that switches must see a buffer. Then keep those
 # nets as they are, because setup repair would otherwise split them again.
@@ -233,6 +237,7 @@ if {$level ne "struma_bev"} {
   hold_input_port_nets
 }
 
+# Repair at both corners
 # Repair slew with scan_en free. The functional constraints hold it at 0, and
 # repair_design would then leave the slew of its buffer tree unchecked.
 unset_case_analysis [get_ports scan_en]
@@ -242,7 +247,16 @@ repair_timing -setup -setup_margin 10
 if {$level eq "struma_bev"} {
   report_checks -path_delay min -scenes FF -from $load_inputs -format end -group_path_count 3
 }
-repair_timing -hold -hold_margin $hold_margin
+
+# A partition leaves 8 ps of hold in hand for flat timing at the top, which
+# reads hold inside a block a few ps worse than the block alone. The top
+# repairs hold only on extracted wires, because the estimates make the long
+# trunk nets of its core tree slow. They clock u_egress 34 ps late against the
+# grid's drain at placement and 60 ps late on global routes, and every buffer
+# that they ask for stays in the routed layout.
+if {$level ne "struma_bev"} {
+  repair_timing -hold -hold_margin 8
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -259,8 +273,8 @@ report_tns >> $report
 report_tns -min >> $report
 report_clock_skew >> $report
 report_clock_latency >> $report
-report_checks -path_delay max -corner SS -group_path_count 5 -format full_clock_expanded >> $report
-report_checks -path_delay min -corner FF -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 puts "timing after the tree:\n[exec head -30 $report]"

@@ -59,7 +59,7 @@ set worst_slew 0.0
 set worst_pin ""
 dict for {name net} $clock_nets {
   foreach iterm [$net getITerms] {
-    set pin [sta::db_to_sta_pin $iterm]
+    set pin [timing_pin $iterm]
     set slew [get_property $pin slew_max]
     if {$slew > $worst_slew} {
       set worst_slew $slew

@@ -7,6 +7,9 @@ set layout_dir $::env(LAYOUT_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 
+# Read the procs that hold the layout tool's own commands
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools layout_hooks.tcl]
+
 set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # Partitions route up to M6 under the top, which routes up to M7. M1 is left

@@ -45,7 +45,7 @@ LAYOUT_FORCE:
 
 # Floorplan: die, macros and pins
 build/%/layout/1_floorplan.sha: build/%/synth/synth.v LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/floorplan.tcl flow/$*.tcl \
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/floorplan.tcl flow/$*.tcl \
 		$(if $(filter struma_bev,$*),$(partition_views)))
 
 build/struma_bev/layout/1_floorplan.sha: $(partition_views)
@@ -55,35 +55,35 @@ build/%/layout/1_floorplan.odb: build/%/layout/1_floorplan.sha
 
 # Taps and power grid
 build/%/layout/2_power.sha: build/%/layout/1_floorplan.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/power.tcl flow/power_partition.tcl flow/power_top.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/power.tcl flow/power_partition.tcl flow/power_top.tcl)
 
 build/%/layout/2_power.odb: build/%/layout/2_power.sha
 	$(call run_layout,$*,power)
 
 # Scan flop swap
 build/%/layout/3_scan_swap.sha: build/%/layout/2_power.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/scan_swap.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_swap.tcl)
 
 build/%/layout/3_scan_swap.odb: build/%/layout/3_scan_swap.sha
 	$(call run_layout,$*,scan_swap)
 
 # Global placement
 build/%/layout/4_global_place.sha: build/%/layout/3_scan_swap.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/global_place.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/global_place.tcl)
 
 build/%/layout/4_global_place.odb: build/%/layout/4_global_place.sha
 	$(call run_layout,$*,global_place)
 
 # Scan stitching by location
 build/%/layout/5_scan_stitch.sha: build/%/layout/4_global_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/scan_stitch.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl)
 
 build/%/layout/5_scan_stitch.odb: build/%/layout/5_scan_stitch.sha
 	$(call run_layout,$*,scan_stitch)
 
 # Repair, detailed placement and the timing report
 build/%/layout/6_place.sha: build/%/layout/5_scan_stitch.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/detail_place.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/detail_place.tcl)
 
 build/%/layout/6_place.odb: build/%/layout/6_place.sha
 	$(call run_layout,$*,detail_place)
@@ -91,7 +91,7 @@ build/%/layout/6_place.odb: build/%/layout/6_place.sha
 # Abstracts of a placed partition: one LEF, and a timing view per corner,
 # each written in a session with only that corner loaded
 build/%/layout/abstract.sha: build/%/layout/6_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl flow/abstract.tcl)
+	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/abstract.tcl)
 	@if [ ! -f $@ ] || [ $@.inputs -nt $@ ]; then \
 		$(MAKE) --no-print-directory abstract-views-$*; \
 		cat build/$*/layout/$*.lef $(foreach corner,$(LAYOUT_CORNERS),build/$*/layout/$*_$(corner).lib) | sha256sum > $@.new; \
@@ -107,7 +107,7 @@ abstract-views-%: LAYOUT_FORCE
 .PRECIOUS: build/%/layout/7_cts.sha build/%/layout/7_cts.odb build/%/layout/8_route.sha build/%/layout/8_route.odb \
 	build/%/layout/9_final.sha build/%/layout/final.odb
 build/%/layout/7_cts.sha: build/%/layout/6_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/clock_tree.tcl \
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/clock_tree.tcl \
 		$(if $(filter struma_bev,$*),$(routed_views)))
 
 # The top is placed on the partitions' placed views, and takes their routed
@@ -120,7 +120,7 @@ build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
 
 # Global route, repair on it, detailed route and fill
 build/%/layout/8_route.sha: build/%/layout/7_cts.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/route.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/route.tcl)
 
 build/%/layout/8_route.odb: build/%/layout/8_route.sha
 	$(call run_layout,$*,route)
@@ -128,7 +128,7 @@ build/%/layout/8_route.odb: build/%/layout/8_route.sha
 # Final database, DEF and netlist, timing on extracted parasitics, GDS. A
 # failed merge removes final.odb, so that the next run merges again.
 build/%/layout/9_final.sha: build/%/layout/8_route.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/final.tcl flow/merge_gds.py \
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/final.tcl flow/merge_gds.py \
 		$(if $(filter struma_bev,$*),$(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/final.gds)))
 
 build/%/layout/final.odb: build/%/layout/9_final.sha
@@ -143,7 +143,7 @@ GDS_MERGE_EXE ?= klayout
 
 # Routed abstracts, one session a corner, in routed/ beside the placed ones
 build/%/layout/routed/abstract.sha: build/%/layout/final.odb LAYOUT_FORCE
-	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl flow/abstract.tcl)
+	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/abstract.tcl)
 	@if [ ! -f $@ ] || [ $@.inputs -nt $@ ]; then \
 		$(MAKE) --no-print-directory routed-views-$*; \
 		cat build/$*/layout/routed/$*.lef $(foreach corner,$(LAYOUT_CORNERS),build/$*/layout/routed/$*_$(corner).lib) | sha256sum > $@.new; \
@@ -171,7 +171,7 @@ build/%/layout/6_place.png: build/%/layout/6_place.odb
 # Global route of a placed level, and the congestion map of the grid
 .PRECIOUS: build/%/layout/7_global_route.sha build/%/layout/7_global_route.odb
 build/%/layout/7_global_route.sha: build/%/layout/6_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl flow/global_route.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/global_route.tcl)
 
 build/%/layout/7_global_route.odb: build/%/layout/7_global_route.sha
 	$(call run_layout,$*,global_route)

@@ -70,7 +70,9 @@ if {$level eq "struma_bev"} {
   puts "route: $output_buffers output ports buffered"
   repair_timing -setup -setup_margin 5
 }
-repair_timing -hold -hold_margin [dict get {bev_lane 8 bev_grid 8 struma_bev 10} $level]
+if {$level ne "struma_bev"} {
+  repair_timing -hold -hold_margin [dict get {bev_lane 8 bev_grid 8} $level]
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -97,10 +99,28 @@ if {[sta::worst_slack -max] < $setup_limit} {
 detailed_route -output_drc $layout_dir/8_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 
-# Repair again on extracted wires, which the estimates on global routes
-# foretell only to a few ps, and keep 6 ps of hold
-repair_routed_timing -setup_margin 0 -hold_margin 6 \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# Give the registers behind the load inputs 25 ps more hold uncertainty at
+# the top. The port budgets here count from one reference register for both
+# corners, while sign-off takes the register nearest the mean of each corner
+# alone, and at SS that register stood up to 28 ps earlier (run
+# 09_top_hold_repair).
+if {$level eq "struma_bev"} {
+  set load_clock_pins {}
+  foreach pin [get_fanout -from [get_ports {s_axis_load_tdata[*] s_axis_load_tvalid s_axis_load_tlast}] -endpoints_only] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set clock_pin [[$db_pin getInst] findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      lappend load_clock_pins [timing_pin $clock_pin]
+    }
+  }
+  set_clock_uncertainty -hold 30 [lsort -unique $load_clock_pins]
+  puts "route: [llength [lsort -unique $load_clock_pins]] load registers held with 30 ps of uncertainty"
+}
+
+# Repair again on extracted wires and keep 6 ps of hold. At the top this is
+# the only hold repair.
+repair_on_routed_wires 0 6 $platform/rcx_patterns.rules
 
 # Fill the rows with every flavour, since a gap between two cells of one
 # flavour takes a filler of that implant

@@ -13,10 +13,6 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set grid_width [ord::dbu_to_microns [$grid_master getWidth]]
 set grid_height [ord::dbu_to_microns [$grid_master getHeight]]
 set region_width [expr {max($grid_width, 2 * $lane_width + $channel)}]
-set lane_gap [expr {$region_width - 2 * $lane_width}]
-if {$lane_gap > $channel + 0.5} {
-  puts [format "note: the channel between the lanes is %.2f um, wider than %.0f um" $lane_gap $channel]
-}
 set core_width [snap [expr {2 * $strip + $region_width}] $site_width]
 set core_height [snap [expr {2 * $lane_height + 2 * $channel + $grid_height}] $row_height]
 set die_width [expr {$core_width + 2 * $top_margin}]
@@ -47,12 +43,28 @@ set west [snap [expr {$top_margin + $strip}] $partition_pitch]
 set south [snap $top_margin $partition_pitch]
 set grid_y [snap [expr {$top_margin + $lane_height + $channel}] $partition_pitch]
 set north [snap_down [expr {$top_margin + $core_height - $lane_height}] $partition_pitch]
-set east_lane [snap_down [expr {$west + $region_width - $lane_width}] $partition_pitch]
+
+# Put the east lanes one channel east of the west lanes, rounded down to the
+# grid, so that the gap stays within 10 um. The grid is 0.11 um wider than two
+# lanes and a channel, so the east lanes end just short of its east edge.
+set east_lane [snap_down [expr {$west + $lane_width + $channel}] $partition_pitch]
 place_macro_at [partition_of u_lane0] $west $north R0
 place_macro_at [partition_of u_lane1] $east_lane $north R0
 place_macro_at [partition_of u_grid] $west $grid_y R0
 place_macro_at [partition_of u_lane2] $west $south MX
 place_macro_at [partition_of u_lane3] $east_lane $south MX
+
+# Report the channels
+set lane_gap [expr {$east_lane - $west - $lane_width}]
+set south_gap [expr {$grid_y - $south - $lane_height}]
+set north_gap [expr {$north - $grid_y - $grid_height}]
+puts [format "channels: %.3f um between the lanes, %.3f um south and %.3f um north of the grid" \
+  $lane_gap $south_gap $north_gap]
+foreach gap [list $lane_gap $south_gap $north_gap] {
+  if {$gap > $channel + 1e-6} {
+    error [format "a channel of %.3f um is wider than %.0f um" $gap $channel]
+  }
+}
 
 # Put the load stream, clock and reset on the west edge, the output stream on
 # the east, AXI4-Lite on the north and scan on the south, both above the west

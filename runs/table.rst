@@ -182,8 +182,90 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 53,893
+   * - 09, hold repaired on extracted wires only, lane channel 9.83 um
+     - ``struma_bev``
+     - ``final``
+     - +42.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 53,774
+   * - 09, taps from the highest net of their branch
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -294.8
+     - -306
+     - -285.0
+     - 0
+     - not routed
+     - not kept
+   * - 09, load and coefficient registers on ``BUFx16f`` taps
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -73.9
+     - -4,252
+     - -78.8
+     - 0
+     - not routed
+     - not kept
+   * - 09, data registers on ``BUFx16f`` taps
+     - ``struma_bev``
+     - ``final``
+     - +45.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 53,756
+   * - 09, second slew repair of the tree
+     - ``struma_bev``
+     - ``final``
+     - +23.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 53,758
+   * - 09, clock routed on M4 to M7
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -35.6
+     - -656
+     - -72.4
+     - 0
+     - not routed
+     - not kept
+   * - 09, output stream registers one buffer later
+     - ``struma_bev``
+     - ``final``
+     - +46.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - not kept
+   * - 09, data registers on taps at their centre
+     - ``struma_bev``
+     - ``final``
+     - +37.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 53,755
+   * - 09, load registers held with 30 ps of hold uncertainty
+     - ``struma_bev``
+     - ``final``
+     - +36.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 53,800
 
 The pictures ``doc/images/routed_top.png`` and
-``doc/images/grid_congestion.png`` are made by ``make layout-images`` from the
-layouts of the last rows, the top from its ``final.def`` and the grid's
-congestion map from its ``8_global_route.def``.
+``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
+from its ``final.def`` and the grid's congestion map from its
+``8_global_route.def``. They show the layouts of the last row and of the last
+``bev_grid`` row.
