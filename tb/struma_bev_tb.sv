@@ -528,7 +528,11 @@ module struma_bev_tb;
       if (settled && core_in_reset) begin
         fail("output beat accepted while the core domain is in reset");
       end
-      check_out_beat(m_axis_bev_tdata, m_axis_bev_tlast);
+      // Judge no beat before the reset has acted, since the output buffer
+      // still holds its start state
+      if (settled) begin
+        check_out_beat(m_axis_bev_tdata, m_axis_bev_tlast);
+      end
     end else if (strict_rate && out_beat != 0 && m_axis_bev_tready && !core_in_reset) begin
       rate_gaps++;
       fail($sformatf("drain gap at beat %0d with tready high", out_beat));
