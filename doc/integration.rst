@@ -140,7 +140,9 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The
 mesh is on M8 and M9, and the block is fed at points on M9 that stand for the
-chip's supply. The block's static IR drop is within 3% per rail from those
+chip's supply. Each net is fed under a 16 um pad every 43.2 um across and
+50 um up its M9 straps, with the VDD and VSS pads interleaved, and the chip
+must connect its supply there or more densely. The block's static IR drop is within 3% per rail from those
 points (2.0% in the top and 1.0% in each partition). The chip's own drop up to
 the feed points comes on top of it. The macro power taken for that analysis
 is 48.8 mW (1.8 mW for each of the sixteen grid macros and 2.5 mW for each of

@@ -90,3 +90,42 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "the synchronizers stay off the scan chains, so shift mode sees the same structure as func"
+
+# Supply feed points standing for the NPU's supply: a 16 um pad every
+# 43.2 um across and 50 um up each net's M9 straps, VDD and VSS interleaved,
+# three points along the strap under each pad.
+[power]
+sources.VDD = [
+  ["M9", 203.16, 24.0], ["M9", 203.16, 30.0], ["M9", 203.16, 36.0], ["M9", 203.16, 74.0], ["M9", 203.16, 80.0], ["M9", 203.16, 86.0],
+  ["M9", 203.16, 124.0], ["M9", 203.16, 130.0], ["M9", 203.16, 136.0], ["M9", 203.16, 174.0], ["M9", 203.16, 180.0], ["M9", 203.16, 186.0],
+  ["M9", 203.16, 224.0], ["M9", 203.16, 230.0], ["M9", 203.16, 236.0], ["M9", 203.16, 274.0], ["M9", 203.16, 280.0], ["M9", 203.16, 286.0],
+  ["M9", 159.96, 24.0], ["M9", 159.96, 30.0], ["M9", 159.96, 36.0], ["M9", 159.96, 74.0], ["M9", 159.96, 80.0], ["M9", 159.96, 86.0],
+  ["M9", 159.96, 124.0], ["M9", 159.96, 130.0], ["M9", 159.96, 136.0], ["M9", 159.96, 174.0], ["M9", 159.96, 180.0], ["M9", 159.96, 186.0],
+  ["M9", 159.96, 224.0], ["M9", 159.96, 230.0], ["M9", 159.96, 236.0], ["M9", 159.96, 274.0], ["M9", 159.96, 280.0], ["M9", 159.96, 286.0],
+  ["M9", 116.76, 24.0], ["M9", 116.76, 30.0], ["M9", 116.76, 36.0], ["M9", 116.76, 74.0], ["M9", 116.76, 80.0], ["M9", 116.76, 86.0],
+  ["M9", 116.76, 124.0], ["M9", 116.76, 130.0], ["M9", 116.76, 136.0], ["M9", 116.76, 174.0], ["M9", 116.76, 180.0], ["M9", 116.76, 186.0],
+  ["M9", 116.76, 224.0], ["M9", 116.76, 230.0], ["M9", 116.76, 236.0], ["M9", 116.76, 274.0], ["M9", 116.76, 280.0], ["M9", 116.76, 286.0],
+  ["M9", 73.56, 24.0], ["M9", 73.56, 30.0], ["M9", 73.56, 36.0], ["M9", 73.56, 74.0], ["M9", 73.56, 80.0], ["M9", 73.56, 86.0],
+  ["M9", 73.56, 124.0], ["M9", 73.56, 130.0], ["M9", 73.56, 136.0], ["M9", 73.56, 174.0], ["M9", 73.56, 180.0], ["M9", 73.56, 186.0],
+  ["M9", 73.56, 224.0], ["M9", 73.56, 230.0], ["M9", 73.56, 236.0], ["M9", 73.56, 274.0], ["M9", 73.56, 280.0], ["M9", 73.56, 286.0],
+  ["M9", 30.36, 24.0], ["M9", 30.36, 30.0], ["M9", 30.36, 36.0], ["M9", 30.36, 74.0], ["M9", 30.36, 80.0], ["M9", 30.36, 86.0],
+  ["M9", 30.36, 124.0], ["M9", 30.36, 130.0], ["M9", 30.36, 136.0], ["M9", 30.36, 174.0], ["M9", 30.36, 180.0], ["M9", 30.36, 186.0],
+  ["M9", 30.36, 224.0], ["M9", 30.36, 230.0], ["M9", 30.36, 236.0], ["M9", 30.36, 274.0], ["M9", 30.36, 280.0], ["M9", 30.36, 286.0],
+]
+sources.VSS = [
+  ["M9", 178.96, 24.0], ["M9", 178.96, 30.0], ["M9", 178.96, 36.0], ["M9", 178.96, 74.0], ["M9", 178.96, 80.0], ["M9", 178.96, 86.0],
+  ["M9", 178.96, 124.0], ["M9", 178.96, 130.0], ["M9", 178.96, 136.0], ["M9", 178.96, 174.0], ["M9", 178.96, 180.0], ["M9", 178.96, 186.0],
+  ["M9", 178.96, 224.0], ["M9", 178.96, 230.0], ["M9", 178.96, 236.0], ["M9", 178.96, 274.0], ["M9", 178.96, 280.0], ["M9", 178.96, 286.0],
+  ["M9", 135.76, 24.0], ["M9", 135.76, 30.0], ["M9", 135.76, 36.0], ["M9", 135.76, 74.0], ["M9", 135.76, 80.0], ["M9", 135.76, 86.0],
+  ["M9", 135.76, 124.0], ["M9", 135.76, 130.0], ["M9", 135.76, 136.0], ["M9", 135.76, 174.0], ["M9", 135.76, 180.0], ["M9", 135.76, 186.0],
+  ["M9", 135.76, 224.0], ["M9", 135.76, 230.0], ["M9", 135.76, 236.0], ["M9", 135.76, 274.0], ["M9", 135.76, 280.0], ["M9", 135.76, 286.0],
+  ["M9", 92.56, 24.0], ["M9", 92.56, 30.0], ["M9", 92.56, 36.0], ["M9", 92.56, 74.0], ["M9", 92.56, 80.0], ["M9", 92.56, 86.0],
+  ["M9", 92.56, 124.0], ["M9", 92.56, 130.0], ["M9", 92.56, 136.0], ["M9", 92.56, 174.0], ["M9", 92.56, 180.0], ["M9", 92.56, 186.0],
+  ["M9", 92.56, 224.0], ["M9", 92.56, 230.0], ["M9", 92.56, 236.0], ["M9", 92.56, 274.0], ["M9", 92.56, 280.0], ["M9", 92.56, 286.0],
+  ["M9", 49.36, 24.0], ["M9", 49.36, 30.0], ["M9", 49.36, 36.0], ["M9", 49.36, 74.0], ["M9", 49.36, 80.0], ["M9", 49.36, 86.0],
+  ["M9", 49.36, 124.0], ["M9", 49.36, 130.0], ["M9", 49.36, 136.0], ["M9", 49.36, 174.0], ["M9", 49.36, 180.0], ["M9", 49.36, 186.0],
+  ["M9", 49.36, 224.0], ["M9", 49.36, 230.0], ["M9", 49.36, 236.0], ["M9", 49.36, 274.0], ["M9", 49.36, 280.0], ["M9", 49.36, 286.0],
+  ["M9", 6.16, 24.0], ["M9", 6.16, 30.0], ["M9", 6.16, 36.0], ["M9", 6.16, 74.0], ["M9", 6.16, 80.0], ["M9", 6.16, 86.0],
+  ["M9", 6.16, 124.0], ["M9", 6.16, 130.0], ["M9", 6.16, 136.0], ["M9", 6.16, 174.0], ["M9", 6.16, 180.0], ["M9", 6.16, 186.0],
+  ["M9", 6.16, 224.0], ["M9", 6.16, 230.0], ["M9", 6.16, 236.0], ["M9", 6.16, 274.0], ["M9", 6.16, 280.0], ["M9", 6.16, 286.0],
+]
