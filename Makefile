@@ -62,10 +62,10 @@ signoff:
 # Each step runs even when an earlier one failed, so that one landing shows
 # every fault. The bev_grid placement and the floorplan check come from
 # flow/layout.mk.
-# The top's mutants are drawn over the RTL of every level, so CI runs them
-# there alone to stay near 20 minutes.
+# The top's mutants and coverage are drawn over the RTL of every level, so CI
+# runs them there alone to stay near 20 minutes.
 CI_SIGNOFF_CHECKS ?= lock,design,bench
-CI_SIGNOFF_CHECKS_struma_bev ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS_struma_bev ?= lock,design,bench,mutants,coverage
 CI_PLACE_TARGET ?= ci-grid-place
 CI_PLACED_NETLIST ?= build/bev_grid/layout/6_place.v
 CI_FLOORPLAN_CHECK ?= floorplan-check-bev_grid
