@@ -1,0 +1,27 @@
+name,figure,value
+bev_grid,bench_tile_cycles,649
+bev_grid,cell_area_um2,5655.57
+bev_grid,core_area_um2,17662
+bev_grid,die_area_um2,18262.6
+bev_grid,excepted_endpoints,0
+bev_grid,exceptions,2
+bev_grid,hold_slack_ns,0.008915
+bev_grid,period_ns,1
+bev_grid,power_mw,132.855
+bev_grid,setup_slack_ns,0.004476
+bev_grid,synth_cells,30085
+bev_grid,timed_endpoints,33678
+bev_grid,wire_length_um,372515
+bev_lane,bench_tile_cycles,649
+bev_lane,cell_area_um2,2247.23
+bev_lane,core_area_um2,7663.16
+bev_lane,die_area_um2,8047.02
+bev_lane,excepted_endpoints,0
+bev_lane,exceptions,2
+bev_lane,hold_slack_ns,0.006195
+bev_lane,period_ns,1
+bev_lane,power_mw,16.0338
+bev_lane,setup_slack_ns,0.046915
+bev_lane,synth_cells,11711
+bev_lane,timed_endpoints,12580
+bev_lane,wire_length_um,79797
