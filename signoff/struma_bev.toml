@@ -129,3 +129,16 @@ sources.VSS = [
   ["M9", 6.16, 124.0], ["M9", 6.16, 130.0], ["M9", 6.16, 136.0], ["M9", 6.16, 174.0], ["M9", 6.16, 180.0], ["M9", 6.16, 186.0],
   ["M9", 6.16, 224.0], ["M9", 6.16, 230.0], ["M9", 6.16, 236.0], ["M9", 6.16, 274.0], ["M9", 6.16, 280.0], ["M9", 6.16, 286.0],
 ]
+
+# Every AXI4-Lite response is OKAY, as the interface states
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the slave has no error response: unused and read-only addresses answer OKAY"
+
+# The widest register holds 18 bits, so the upper write data and its strobe
+# are never stored
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no register has bits above 17, so bits 31 to 18 and their byte strobe are not stored"
