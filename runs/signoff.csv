@@ -25,3 +25,17 @@ bev_lane,setup_slack_ns,0.046915
 bev_lane,synth_cells,11711
 bev_lane,timed_endpoints,12580
 bev_lane,wire_length_um,79797
+struma_bev,bench_tile_cycles,649
+struma_bev,cell_area_um2,3167.61
+struma_bev,core_area_um2,63580.5
+struma_bev,die_area_um2,65833.8
+struma_bev,excepted_endpoints,8
+struma_bev,exceptions,6
+struma_bev,hold_slack_ns,0.004675
+struma_bev,max_delays_ns,3
+struma_bev,period_ns,1
+struma_bev,power_mw,205.247
+struma_bev,setup_slack_ns,0.050422
+struma_bev,synth_cells,10752
+struma_bev,timed_endpoints,19260
+struma_bev,wire_length_um,248844
