@@ -141,10 +141,13 @@ if {$routed} {
 # Fail on a loaded net that no parasitics reach
 proc load_count {name} {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
     return -1
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     return 0
   }
