@@ -23,5 +23,8 @@ if {$level eq "struma_bev"} {
 }
 
 pdngen -failed_via_report $layout_dir/failed_vias.rpt
+if {$level ne "struma_bev"} {
+  split_supply_pins
+}
 
 save_stage 2_power
