@@ -230,7 +230,9 @@ or more densely. The block's static IR drop is within 3% per rail from these
 points, 2.0% in the top and 1.0% in each partition, and the chip's own drop up
 to the pads comes on top of it. The analysis takes 48.8 mW of macro power
 (1.8 mW for each of the sixteen grid macros and 2.5 mW for each of the eight
-sweep-buffer macros), so its figures are estimates.
+sweep-buffer macros), so its figures are estimates. From the pads below,
+sign-off read 0.62% on VDD and 0.84% on VSS in the top, 0.97% in the grid
+and 0.30% in each lane (run 18).
 
 Each pad is 16 um square and centred on an M9 strap of its rail. Positions are
 the pad centres, from the lower left corner of the block.

@@ -911,13 +911,23 @@ estimate for the top is about 1.1% of its 2.0%. The earlier mesh of 1.6 um
 straps every 21.6 um had R = 5.4 ohm a square and about 3% from the mesh
 alone.
 
-The sign-off analysis draws each partition's whole current at the midpoint of
-each of its M6 supply pins, where the partition's own M5 straps draw it along
-the whole length of each pin. There the grid's current crosses a few cuts and
-0.5 um of M6 at one column, which reads several percent on its own. The
-project's own check (``check-top-ir``) runs the same analysis with each
-partition's current spread over its pins between the top's M7 straps, and it
-holds the top to the same 2.0%.
+Each partition publishes every M6 supply strap as pin segments, one around
+each of its own M5 straps of the net and cut midway between them, 5.4 um
+long. The metal is one strap; the segments say where the partition takes its
+current from it, at its M5-to-M6 cuts. The top's M7 straps cross each segment
+clear of its ends. The sign-off analysis joins all of a partition's pin
+shapes into one node that draws the partition's whole current, so it now
+draws it along every strap. With each strap published whole, it drew the
+grid's current at the 19 midpoints in one column, which read 3.8% on VDD and
+5.9% on VSS on its own (run 17), against 0.6% and 0.8% with the segments
+(run 18).
+
+Because that node joins every segment, the analysis also lets current pass
+through a partition without resistance, which may flatter the top's mesh.
+The project's own check (``check-top-ir``) solves the same network with each
+segment drawing its own share of the partition's current and no path through
+the partition, and holds the top to the same 2.0%: it reads 1.1% on VDD and
+1.5% on VSS (run 18).
 
 Scan
 ----

@@ -408,9 +408,62 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 53,623
+   * - 18, closing sign-off with pin segments, base
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,383
+   * - 18, closing sign-off with pin segments, base
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +4.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,229
+   * - 18, closing sign-off with pin segments, base
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +36.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 53,612
+   * - 18, closing sign-off with pin segments, ECO
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +4.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,385
+   * - 18, closing sign-off with pin segments, ECO
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +4.1
+     - 0
+     - +6.2 (10 ps uncertainty)
+     - 0
+     - 0
+     - 10,230
+   * - 18, closing sign-off with pin segments, ECO
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +35.4
+     - 0
+     - +4.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 53,623
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
 from its ``final.def`` and the grid's congestion map from its
-``8_global_route.def``. They show the base layouts of run 14, which run 17
-changed only by hold buffers.
+``8_global_route.def``. They show the base layouts of run 18.
