@@ -94,6 +94,12 @@ the four-state reset check, the latency probe and the unit tests.
    struma_bev cells added, resized or moved (%)      0.88 (189 + 2 + 1 of 21820)  at most 3  pass
    signoff: every level passed
 
+After the run, ``make hand-off`` in the same build wrote the views of both
+revisions (GDS, LEF with the pin segments, Liberty and SPEF at SS, TT and FF,
+netlist and SDC per mode, 33 files a revision) and its own file check passed
+on every level. The top's port reference points came out as in the
+integration notes.
+
 Figures
 -------
 
