@@ -21,6 +21,11 @@ MACROS_struma_bev :=
 BOXES_struma_bev := bev_lane bev_grid
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# A revision's netlist (bev_lane_fix) is synthesized from its own design file
+# with the top module and constraints of its level
+SYNTH_LEVEL_bev_lane_fix := bev_lane
+synth_level = $(or $(SYNTH_LEVEL_$(1)),$(1))
 level_libs = $(SLOW_LIBS) $(foreach macro,$(MACROS_$(1)),$(NLDM)/$(macro).lib)
 
 # Layout repair may also use RVT cells, so equivalence reads every flavour
@@ -41,7 +46,8 @@ FORCE:
 # Synthesis inputs
 .PRECIOUS: build/%/synth/inputs.sha
 build/%/synth/inputs.sha: FORCE
-	$(call content_stamp,$@,designs/$*.json $(call design_files,$*) constraints/$*_func.sdc constraints/$*_common.sdc tools/synth.tcl,"$$($(SYNTHESIS) --version | head -1)" $(BOXES_$*))
+	$(call content_stamp,$@,designs/$*.json $(call design_files,$*) constraints/$(call synth_level,$*)_func.sdc \
+		constraints/$(call synth_level,$*)_common.sdc tools/synth.tcl,"$$($(SYNTHESIS) --version | head -1)" $(BOXES_$*))
 
 # Synthesize one level
 # Any SDC line that synthesis cannot run only warns (SDC-002), so the log is
@@ -50,7 +56,8 @@ build/%/synth/synth.v: build/%/synth/inputs.sha
 	@echo "synth: $*"
 	@printf '%s\n' $(call design_files,$*) > build/$*/synth/files.txt
 	@rm -rf build/$*/synth/stages
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIS) tools/synth.tcl $* build/$*/synth/files.txt constraints/$*_func.sdc build/$*/synth "$(BOXES_$*)" > build/$*/synth/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIS) tools/synth.tcl $(call synth_level,$*) build/$*/synth/files.txt \
+		constraints/$(call synth_level,$*)_func.sdc build/$*/synth "$(BOXES_$*)" > build/$*/synth/synth.log 2>&1 \
 		|| { tail -20 build/$*/synth/synth.log; exit 1; }
 	@if grep -q 'SDC-002' build/$*/synth/synth.log; then grep 'SDC-002' build/$*/synth/synth.log; rm -f $@; exit 1; fi
 	@grep -E '^synth: .*cells|FLOW-040' build/$*/synth/synth.log
@@ -62,7 +69,9 @@ build/%/synth/synth.v: build/%/synth/inputs.sha
 EQ_NETLIST_bev_lane ?= build/bev_lane/synth/synth.v
 EQ_NETLIST_bev_grid ?= build/bev_grid/synth/synth.v
 EQ_NETLIST_struma_bev ?= build/struma_bev/synth/synth.v
+EQ_NETLIST_bev_lane_fix ?= build/bev_lane/fix/final.v
 EQ_CLOCKS_bev_lane := clk
+EQ_CLOCKS_bev_lane_fix := clk
 EQ_CLOCKS_bev_grid := clk
 EQ_CLOCKS_struma_bev := clk axil_clk
 EQ_ROOT = $(realpath build)/equivalence
@@ -72,8 +81,8 @@ empty :=
 space := $(empty) $(empty)
 eq_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 
-.PHONY: equivalence-bev_lane equivalence-bev_grid equivalence-struma_bev
-$(addprefix equivalence-,bev_lane bev_grid struma_bev): equivalence-%: build/%/synth/synth.v
+.PHONY: equivalence-bev_lane equivalence-bev_grid equivalence-struma_bev equivalence-bev_lane_fix
+$(addprefix equivalence-,bev_lane bev_grid struma_bev bev_lane_fix): equivalence-%: build/%/synth/synth.v
 	@test -f "$(EQ_NETLIST_$*)" || { echo "equivalence: $*: no netlist $(EQ_NETLIST_$*)"; exit 1; }
 	$(call run_equivalence,$*,$(EQ_NETLIST_$*),$(EQ_ROOT)/$*)
 
@@ -81,18 +90,19 @@ $(addprefix equivalence-,bev_lane bev_grid struma_bev): equivalence-%: build/%/s
 define run_equivalence
 	@echo "equivalence: $(1), $(2)"
 	@rm -rf $(3) && mkdir -p $(3)/in
-	@$(SYNTHESIS) ref --top $(1) $(foreach lib,$(call level_libs,$(1)),--lib $(lib)) $(foreach box,$(BOXES_$(1)),--blackbox $(box)) \
+	@$(SYNTHESIS) ref --top $(call synth_level,$(1)) $(foreach lib,$(call level_libs,$(call synth_level,$(1))),--lib $(lib)) \
+		$(foreach box,$(BOXES_$(1)),--blackbox $(box)) \
 		--remove-port scan_out -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(call design_files,$(1)) > $(3)/ref.log 2>&1 \
 		|| { tail -20 $(3)/ref.log; exit 1; }
-	@python3 tools/drop_port.py $(1) scan_out < $(2) > $(3)/in/net.v
+	@python3 tools/drop_port.py $(call synth_level,$(1)) scan_out < $(2) > $(3)/in/net.v
 	@cp -r build/$(1)/synth/stages $(3)/in/stages
 	@printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: '$(1)'" \
-		"verilog_design2_top: '$(1)'" \
-		"liberty_files: $(call eq_list,$(call equivalence_libs,$(1)))" \
+		"verilog_design1_top: '$(call synth_level,$(1))'" \
+		"verilog_design2_top: '$(call synth_level,$(1))'" \
+		"liberty_files: $(call eq_list,$(call equivalence_libs,$(call synth_level,$(1))))" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
