@@ -9,7 +9,8 @@ package latency_pkg;
 
 endpackage
 
-// Record the features that each scatter read returns, keyed by their value
+// Record the edge at which the feature buffer samples each scatter read,
+// keyed by the features that the read returns
 module feature_read_probe (
   input logic         clk,
   input logic         ce,
@@ -31,7 +32,7 @@ module feature_read_probe (
 
 endmodule
 
-// Match each bank write to the read that fetched its features
+// Count from that edge to the edge at which a bank samples the write
 module bank_write_probe (
   input logic        clk,
   input logic        wen,
@@ -42,6 +43,8 @@ module bank_write_probe (
     int phase;
     int latency;
     phase = struma_bev_tb.latency_phase;
+    // The bench advances its cycle count with a nonblocking assignment, so
+    // both probes read the count from before their own edge.
     if (wen && wdata != '0 && latency_pkg::read_cycle.exists(wdata) && phase >= 1 && phase <= 3) begin
       latency = int'(struma_bev_tb.cycle - latency_pkg::read_cycle[wdata]);
       latency_pkg::read_cycle.delete(wdata);

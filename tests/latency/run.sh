@@ -17,7 +17,7 @@ fi
 echo "running the latency tiles"
 # shellcheck disable=SC2086
 timeout 600 $SIM $DESIGN model/bev_model_pkg.sv tb/struma_bev_tb.sv tests/latency/latency_probe.sv \
-  --top struma_bev_tb +test=latency +seed=21 +period_ns=1.0 > "$log" 2>&1
+  --top struma_bev_tb --threads 1 +test=latency +seed=21 +period_ns=1.0 > "$log" 2>&1
 status=$?
 grep -e '^LATENCY' -e '^ERROR' -e 'BENCH' "$log" | head -20
 failed=0
