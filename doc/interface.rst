@@ -232,7 +232,9 @@ before the write.
      - DROPPED(s)
      - R
      - 0
-     - Pillars of sweep s dropped, invalid or outside the tile.
+     - Pillars of sweep s dropped. Release 1.0 counts every dropped pillar,
+       padding with valid = 0 included. From release 1.1 only pillars with
+       valid = 1 whose cell falls outside the tile are counted.
    * - 0x60
      - CONFLICTS
      - R
@@ -346,7 +348,7 @@ rising edges of ``clk``.
    * - ``ctl_dropped``
      - out
      - 2
-     - Pillars dropped in this cycle, 0 to 2.
+     - Pillars counted in this cycle, 0 to 2 (see Dropped pillars).
    * - ``upd_valid``
      - out
      - 2
@@ -367,6 +369,34 @@ rising edges of ``clk``.
 A lane starts with ``UPD_FIFO_DEPTH`` (8) credits on each stream after reset,
 sends an update only while it holds a credit, and gains one for each
 ``upd_credit`` pulse.
+
+Dropped pillars
+~~~~~~~~~~~~~~~
+
+A pillar is dropped when its valid bit is 0 or its cell falls outside the
+tile (column outside 0 to 31 or row outside 0 to 15). A dropped pillar sends
+no update and frees its output FIFO slot, so it never holds up the reader.
+What ``ctl_dropped`` counts, and when, depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Counted on ``ctl_dropped`` and in DROPPED(s)
+     - ``ctl_dropped`` pulses, counting from the cycle of the sweep-buffer read
+   * - 1.0
+     - Every dropped pillar, valid = 0 included
+     - 7 cycles later
+   * - 1.1
+     - Only pillars with valid = 1 whose cell falls outside the tile
+     - 6 cycles later
+
+Both pipes of a lane take their pillars from one sweep-buffer word in the
+same cycle, so ``ctl_dropped`` carries 0, 1 or 2 in that cycle. In release
+1.1 a word with one padding pillar and one valid pillar outside the tile
+counts 1. The top adds ``ctl_dropped`` of lane s into DROPPED(s) two cycles
+after the pulse, so in both releases DROPPED(s) holds the whole count of a
+tile by the cycle in which the scatter bit of STATUS falls for that tile.
 
 ``bev_grid``:
 

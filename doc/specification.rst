@@ -305,7 +305,14 @@ stream's sweep slot is s. The pillars in flight are turned by the copy taken at
 
 A pipe has five stages: an input register, two multiply stages, the sum, and
 the cell index with its bounds check. A pillar with valid = 0, or whose column
-or row falls outside the tile, is dropped and counted on ``ctl_dropped``.
+or row falls outside the tile, is dropped. Release 1.0 counts every dropped
+pillar on ``ctl_dropped`` one cycle after the bounds stage. Release 1.1 counts
+only valid pillars outside the tile, and takes the count from the sum stage,
+whose registers already hold the valid bit and the column and row that the
+bounds stage compares. The count then reaches ``ctl_dropped`` one cycle
+earlier than in 1.0 (6 cycles after the sweep-buffer read rather than 7)
+without a new register, so the gated pipe clock keeps its sinks. The Struma-BEV
+interface, section Dropped pillars, gives both.
 
 Each pipe ends in an output FIFO of 8 entries. The reader issues a read only
 while the free entries of both FIFOs exceed the reads in flight (up to 6: the
@@ -492,34 +499,40 @@ sequencer treats this as the drain of tile -1.
 Read-to-write latency
 ---------------------
 
+The latency of an update is counted in clock edges, from the edge at which the
+sweep-buffer SRAM samples the read (``ce`` high, write enable low) to the edge
+at which the grid bank's register file samples the write of that update. The
+SRAM's access time falls in the first of these cycles, which ends at the input
+register of the rotation pipe, so the read has no row of its own. Each row
+below is the number of register stages that a block adds.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage, sweep-buffer read to grid write
      - Cycles
-   * - SRAM read
-     - 1
    * - rotation pipe
      - 5
    * - lane output FIFO and port register
      - 2
    * - grid input FIFO
      - 1
-   * - crossbar
+   * - crossbar, into the bank's input register
      - 1
    * - bank read, then maximum and write
      - 2
    * - total
-     - 12
+     - 11
 
 The requirement of at most 16 cycles is read as the depth of this pipeline for
-an update that meets no conflict, and 12 meets it. No arbiter can bound the
-latency under conflicts. When all eight streams send to one bank in one cycle,
-the last waits 7 cycles more, for 19. When the streams keep aiming at one bank
-until the FIFOs are full, each stream is served once in 8 cycles and an update
-can queue behind about 15 others in the lane and grid FIFOs, for roughly
-8 x 15 + 12 = 132 cycles. The latency test prints the figure on conflict-free
-tiles and on tiles with the worst conflicts.
+an update that meets no conflict, and the total meets it. No arbiter can bound
+the latency under conflicts. When all eight streams send to one bank in one
+cycle, the last waits 7 cycles more, for 18 between the same two edges. When
+the streams keep aiming at one bank until the FIFOs are full, each stream is
+served once in 8 cycles and an update can queue behind about 15 others in the
+lane and grid FIFOs, for roughly 8 x 15 + 11 = 131 cycles. The latency test
+counts the same edges and prints the figure on conflict-free tiles and on tiles
+with the worst conflicts.
 
 Top
 ---
