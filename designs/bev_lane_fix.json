@@ -1,0 +1,89 @@
+{
+  "top": "bev_lane",
+  "files": [
+    "build/fix/src/rtl/bev_pkg.sv",
+    "build/fix/src/rtl/clock_gate.sv",
+    "build/fix/src/rtl/sram_256x128.sv",
+    "build/fix/src/rtl/sram_256x64.sv",
+    "build/fix/src/rtl/bev_lane_writer.sv",
+    "build/fix/src/rtl/bev_lane_reader.sv",
+    "build/fix/src/rtl/bev_lane_pipe.sv",
+    "build/fix/src/rtl/bev_lane_output.sv",
+    "build/fix/src/rtl/bev_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "struma_bev_tb",
+    "files": [
+      "build/fix/src/rtl/regfile_128x64.sv",
+      "build/fix/src/rtl/reset_sync.sv",
+      "build/fix/src/rtl/bev_grid_fifo.sv",
+      "build/fix/src/rtl/bev_grid_arbiter.sv",
+      "build/fix/src/rtl/bev_grid_crossbar.sv",
+      "build/fix/src/rtl/bev_grid_bank.sv",
+      "build/fix/src/rtl/bev_grid_drain.sv",
+      "build/fix/src/rtl/bev_grid.sv",
+      "build/fix/src/rtl/bev_top_ingress.sv",
+      "build/fix/src/rtl/bev_top_egress.sv",
+      "build/fix/src/rtl/bev_top_lite.sv",
+      "build/fix/src/rtl/bev_top_sequencer.sv",
+      "build/fix/src/rtl/bev_top_counters.sv",
+      "build/fix/src/rtl/struma_bev.sv",
+      "build/fix/src/model/bev_model_pkg.sv",
+      "build/fix/src/tb/struma_bev_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=malformed +seed=3",
+      "+test=commit +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_lite +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=first_tile +seed=8 +verilator+rand+reset+2",
+      "+test=drain_stall +seed=9",
+      "+test=boundary +seed=10",
+      "+test=registers +seed=11",
+      "+test=dropped_padding +seed=12",
+      "+test=dropped_pair +seed=13",
+      "+test=dropped_read +seed=14",
+      "+test=dropped_reset +seed=15"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/fix/src/model/bev_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/bev_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
