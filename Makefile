@@ -4,14 +4,15 @@ SHELL := /bin/bash
 LEVELS := bev_lane bev_grid struma_bev
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-SIGNOFF_JOBS ?= 4
-SIGNOFF_PARTITION_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARTITION_JOBS ?= 5
 signoff_jobs = $(if $(filter struma_bev%,$(1)),$(SIGNOFF_JOBS),$(SIGNOFF_PARTITION_JOBS))
 
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/fix.mk
 include checks/checks.mk
 
 .PHONY: all synth equivalence early signoff test lock
@@ -42,48 +43,80 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 
 # Full sign-off
 # The layout of every level is built first, partitions ahead of the top,
-# because the top needs their views and passed runs. The ECO revision is
-# then built on the base's routed databases and signed off the same way.
-# Every level is judged even after a failure, and the target fails at the
-# end. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# because the top needs their views and passed runs. Then the sign-off runs
+# of the four revisions go side by side, SIGNOFF_PARALLEL at a time, each
+# after the runs and ECO stages that it reads: a top after its partitions'
+# runs, an ECO after the run whose parasitics it repairs on. A failed run is
+# listed and its dependents still run, so every level is judged, and the
+# target fails at the end. The project's checks follow, side by side too.
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_BUILD ?= synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images
 SIGNOFF_ARGS ?=
-PROJECT_CHECKS ?= equivalence floorplan-check check-scan-shift check-flat-timing check-figures \
-	check-eco-room check-top-ir check-top-ir-eco check-eco check-reset-x check-latency check-units
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CHECKS_PARALLEL ?= 3
+SIGNOFF_FAILED := build/signoff/failed.txt
+SIGNOFF_RUNS := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
+	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco
+PROJECT_CHECKS ?= equivalence equivalence-bev_lane_fix floorplan-check check-scan-shift check-flat-timing check-figures \
+	check-eco-room check-top-ir check-top-ir-eco check-eco check-reset-x check-latency check-units check-fix
+
+# Build steps that come before each run
+signoff_build_bev_lane_eco := eco-bev_lane
+signoff_build_bev_grid_eco := eco-bev_grid
+signoff_build_struma_bev_eco := eco-struma_bev
+signoff_build_bev_lane_fix := fix-lane
+signoff_build_struma_bev_fix := fix-top
+signoff_build_bev_lane_fix_eco := fix-eco-lane
+signoff_build_struma_bev_fix_eco := fix-eco-top
+
+.PHONY: signoff $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(addprefix signoff-check-,$(PROJECT_CHECKS))
+signoff-run-struma_bev: signoff-run-bev_lane signoff-run-bev_grid
+signoff-run-bev_lane_eco: signoff-run-bev_lane
+signoff-run-bev_grid_eco: signoff-run-bev_grid
+signoff-run-struma_bev_eco: signoff-run-struma_bev signoff-run-bev_lane_eco signoff-run-bev_grid_eco
+signoff-run-struma_bev_fix: signoff-run-bev_lane_fix signoff-run-bev_grid
+signoff-run-bev_lane_fix_eco: signoff-run-bev_lane_fix
+signoff-run-struma_bev_fix_eco: signoff-run-struma_bev signoff-run-bev_lane_fix_eco signoff-run-bev_grid_eco
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	@echo "signoff: $*"
+	@$(if $(signoff_build_$*),$(MAKE) --no-print-directory $(signoff_build_$*) &&) \
+		signoff run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_ARGS) --out build/signoff/$* \
+		|| { echo "signoff: $* failed"; echo $* >> $(SIGNOFF_FAILED); }
+
+$(addprefix signoff-check-,$(PROJECT_CHECKS)): signoff-check-%:
+	@echo "signoff: $*"
+	@$(MAKE) --no-print-directory $* || { echo "signoff: $* failed"; echo $* >> $(SIGNOFF_FAILED); }
 
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || failed="build"; \
-	for level in $(LEVELS); do \
-		echo "signoff: $$level"; \
-		jobs=$(SIGNOFF_PARTITION_JOBS); [ $$level = struma_bev ] && jobs=$(SIGNOFF_JOBS); \
-		signoff run signoff/$$level.toml -j $$jobs $(SIGNOFF_ARGS) --out build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	echo "signoff: ECO revision"; \
-	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || failed="$$failed eco"; \
-	for check in $(PROJECT_CHECKS); do \
-		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level passed"
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory $(SIGNOFF_BUILD) || echo build >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) --output-sync=target $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_CHECKS_PARALLEL) --output-sync=target $(addprefix signoff-check-,$(PROJECT_CHECKS))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every level passed"
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that one landing shows
 # every fault. The bev_grid placement and the floorplan check come from
 # flow/layout.mk.
 # The top's mutants and coverage are drawn over the RTL of every level, so CI
-# runs them there alone to stay near 20 minutes.
+# runs them there alone to stay near 20 minutes. The release 1.1 revisions'
+# checks run on the patched copy, so that a change to the base that breaks a
+# patch fails here.
+CI_LEVELS := $(LEVELS) bev_lane_fix struma_bev_fix
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_SIGNOFF_CHECKS_struma_bev ?= lock,design,bench,mutants,coverage
 CI_PLACE_TARGET ?= ci-grid-place
 CI_PLACED_NETLIST ?= build/bev_grid/layout/6_place.v
 CI_FLOORPLAN_CHECK ?= floorplan-check-bev_grid
 
-.PHONY: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-equivalence
+.PHONY: $(foreach level,$(CI_LEVELS),ci-signoff-$(level)) ci-equivalence
 
-$(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(or $(CI_SIGNOFF_CHECKS_$*),$(CI_SIGNOFF_CHECKS)) --out build/signoff/$*.ci
+ci-signoff-bev_lane_fix ci-signoff-struma_bev_fix: fix-sources
+
+$(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
+	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only $(or $(CI_SIGNOFF_CHECKS_$*),$(CI_SIGNOFF_CHECKS)) --out build/signoff/$*.ci
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence-bev_grid EQ_NETLIST_bev_grid=$(CI_PLACED_NETLIST) EQ_ROOT=$(realpath build)/equivalence/placed
@@ -91,7 +124,8 @@ ci-equivalence:
 # Run the independent steps side by side, then those that need the placed
 # grid. A failed step does not stop the others (-k).
 CI_JOBS ?= 4
-CI_PHASE1 = $(foreach level,$(LEVELS),ci-signoff-$(level)) $(CI_PLACE_TARGET) early-bev_lane early-struma_bev
+CI_SIGNOFF_JOBS ?= 4
+CI_PHASE1 = $(foreach level,$(CI_LEVELS),ci-signoff-$(level)) $(CI_PLACE_TARGET) early-bev_lane early-struma_bev
 CI_PHASE2 = ci-equivalence early-bev_grid $(CI_FLOORPLAN_CHECK)
 
 test:

@@ -1,9 +1,9 @@
-# Hand-off views of the base and ECO revisions
+# Hand-off views of every revision
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ECO_ROOT ?= build
 HANDOFF_ECO_SIGNOFF ?= signoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco fix fix_eco
 HANDOFF_LEVELS := bev_lane bev_grid struma_bev
 HANDOFF_PARTITIONS := bev_lane bev_grid
 HANDOFF_CORNERS := SS TT FF
@@ -14,6 +14,13 @@ handoff_final_base = build/$(1)/layout
 handoff_final_eco = $(HANDOFF_ECO_ROOT)/$(1)/eco
 handoff_signoff_base = signoff/$(1).toml
 handoff_signoff_eco = $(HANDOFF_ECO_SIGNOFF)/$(1)_eco.toml
+
+# Release 1.1 changes the lane alone: the grid of fix is the base's and that
+# of fix_eco the ECO revision's
+handoff_final_fix = $(if $(filter bev_grid,$(1)),build/bev_grid/layout,$(HANDOFF_ECO_ROOT)/$(1)/fix)
+handoff_final_fix_eco = $(if $(filter bev_grid,$(1)),$(HANDOFF_ECO_ROOT)/bev_grid/eco,$(HANDOFF_ECO_ROOT)/$(1)/fix_eco)
+handoff_signoff_fix = $(if $(filter bev_grid,$(1)),signoff/bev_grid.toml,signoff/$(1)_fix.toml)
+handoff_signoff_fix_eco = $(if $(filter bev_grid,$(1)),$(HANDOFF_ECO_SIGNOFF)/bev_grid_eco.toml,$(HANDOFF_ECO_SIGNOFF)/$(1)_fix_eco.toml)
 handoff_partition = $(filter $(1),$(HANDOFF_PARTITIONS))
 
 # Files of one level's hand-off folder
@@ -27,12 +34,11 @@ handoff_inputs = $(call handoff_final_$(1),$(2))/final.odb $(call handoff_final_
 		$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$(1)/work/$(partition)/views.sha)) \
 	$(wildcard constraints/*.sdc) flow/handoff.tcl flow/handoff_modes.py flow/kit.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
 
-.PHONY: hand-off hand-off-base hand-off-eco hand-off-fault HANDOFF_FORCE
+.PHONY: hand-off hand-off-base hand-off-eco hand-off-fix hand-off-fix_eco hand-off-fault HANDOFF_FORCE
 HANDOFF_FORCE:
 
-hand-off: hand-off-base hand-off-eco
-hand-off-base: $(HANDOFF_DIR)/base/MANIFEST.txt
-hand-off-eco: $(HANDOFF_DIR)/eco/MANIFEST.txt
+hand-off: $(foreach revision,$(HANDOFF_REVISIONS),hand-off-$(revision))
+$(foreach revision,$(HANDOFF_REVISIONS),hand-off-$(revision)): hand-off-%: $(HANDOFF_DIR)/%/MANIFEST.txt
 
 .PRECIOUS: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach stamp,inputs views,$(HANDOFF_DIR)/$(revision)/work/$(level)/$(stamp).sha)))
 
@@ -68,6 +74,21 @@ $(HANDOFF_DIR)/eco/work/bev_lane/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO
 $(HANDOFF_DIR)/eco/work/bev_grid/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/bev_grid/eco/routed/abstract.sha)
 $(HANDOFF_DIR)/base/work/struma_bev/inputs.sha: $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/base/work/$(partition)/views.sha)
 $(HANDOFF_DIR)/eco/work/struma_bev/inputs.sha: $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/eco/work/$(partition)/views.sha)
+
+$(HANDOFF_DIR)/fix/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,fix,$*,$@)
+
+$(HANDOFF_DIR)/fix_eco/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,fix_eco,$*,$@)
+
+$(HANDOFF_DIR)/fix/work/bev_lane/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/bev_lane/fix/routed/abstract.sha)
+$(HANDOFF_DIR)/fix/work/bev_grid/inputs.sha: $(call handoff_layout,build/bev_grid/layout/routed/abstract.sha)
+$(HANDOFF_DIR)/fix/work/struma_bev/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/struma_bev/fix/final.odb) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/fix/work/$(partition)/views.sha)
+$(HANDOFF_DIR)/fix_eco/work/bev_lane/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/bev_lane/fix_eco/routed/abstract.sha)
+$(HANDOFF_DIR)/fix_eco/work/bev_grid/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/bev_grid/eco/routed/abstract.sha)
+$(HANDOFF_DIR)/fix_eco/work/struma_bev/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/struma_bev/fix_eco/final.odb) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/fix_eco/work/$(partition)/views.sha)
 
 # Run one hand-off session: revision, level, step, extra environment
 define handoff_session
