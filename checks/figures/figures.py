@@ -13,10 +13,12 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "flat_timing"))
 import flat_timing  # noqa: E402
+import revisions  # noqa: E402
 
-TOP = flat_timing.TOP
-PARTITIONS = flat_timing.PARTITIONS
-LEVELS = PARTITIONS + [TOP]
+TOP = revisions.TOP
+PARTITIONS = revisions.PARTITIONS
+LEVELS = revisions.LEVELS
+CLOCK_CORNERS = ["SS", "FF", "TT"]
 
 # Targets
 UTILIZATION = 56.0
@@ -25,7 +27,6 @@ ASPECT_RATIO = (1.5, 1.7)
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 32.0
 HOLD_AREA_MAX_PCT = {"bev_lane": 10.0, "bev_grid": 10.0, TOP: 8.0}
-ECO_CHANGED_MAX_PCT = 3.0
 SKEW_PERIOD_SHARE = 0.05
 SKEW_FLOOR_PS = 30.0
 
@@ -33,6 +34,15 @@ PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP_PRE
                   "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
 PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL_NAMES = re.compile(r"^(FILLER|DECAP)")
+
+# Cells that layout adds, by the names that each step gives them
+ADDED_KINDS = [
+    ("clock tree", re.compile(r"^clkbuf_|_copy[0-9]+$")),
+    ("timing repair", re.compile(r"^(rebuffer|load_slew|remap|max_length|wire|split|fanout|gate_clone)[0-9]+$")),
+    ("port buffers", re.compile(r"^(port|output)_buffer_[0-9]+$")),
+    ("hold buffers", re.compile(r"^hold[0-9]+$")),
+]
+BREAKDOWN = ["synthesized"] + [kind for kind, _pattern in ADDED_KINDS] + ["tie cells", "other"]
 
 
 class CheckError(Exception):
@@ -43,16 +53,12 @@ def say(text):
     print(f"figures: {text}", flush=True)
 
 
-def layout_session(out, level, def_path, tag, hold_pattern, timeout):
+def layout_session(out, level, def_path, tag, hold_pattern, timeout, lefs):
     """Read one level's DEF and return its die, core, masters, blocks and hold buffers"""
     result_file = os.path.join(out, f"{level}_{tag}.txt")
     log = os.path.join(out, f"{level}_{tag}.log")
     if not os.path.isfile(def_path):
         raise CheckError(f"missing input: {def_path}")
-    lefs = []
-    if level == TOP:
-        lefs = [os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(def_path))), partition, "layout",
-                             "routed", f"{partition}.lef") for partition in PARTITIONS]
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     environment.update({"FIGURES_RESULT": result_file, "FIGURES_DEF": os.path.abspath(def_path),
@@ -100,6 +106,63 @@ def layout_session(out, level, def_path, tag, hold_pattern, timeout):
     if process.returncode != 0 or not figures.get("done") or "die" not in figures or "core" not in figures:
         raise CheckError(f"{level}: the layout session failed (exit {process.returncode}), see {log}")
     return figures
+
+
+def instance_names(def_path):
+    """Return {instance: master} of a DEF's COMPONENTS"""
+    found = {}
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if not inside:
+                inside = words[:1] == ["COMPONENTS"]
+            elif words[:2] == ["END", "COMPONENTS"]:
+                return found
+            elif words[:1] == ["-"] and len(words) >= 3:
+                found[words[1].replace("\\", "")] = words[2]
+    raise CheckError(f"no COMPONENTS section in {def_path}")
+
+
+def synthesized_names(netlist):
+    """Instance names of a synthesized netlist"""
+    if not os.path.isfile(netlist):
+        raise CheckError(f"missing input: {netlist}")
+    pattern = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(netlist) as handle:
+        names = {match.group(1).lstrip("\\") for match in map(pattern.match, handle) if match}
+    if not names:
+        raise CheckError(f"no instance in {netlist}")
+    return names
+
+
+def breakdown(def_path, netlist, masters):
+    """Count the placed cells of one level by where they come from, with taps, fill and blocks apart"""
+    synthesized = synthesized_names(netlist)
+    counts = dict.fromkeys(BREAKDOWN + ["taps", "fill", "blocks"], 0)
+    others = []
+    for name, master in instance_names(def_path).items():
+        if master not in masters:
+            raise CheckError(f"{def_path}: {name} of {master}, which the layout session did not count")
+        kind = masters[master][2]
+        leaf = name.rsplit("/", 1)[-1]
+        if kind == "BLOCK":
+            group = "blocks"
+        elif FILL_NAMES.match(master) or kind == "CORE_SPACER":
+            group = "fill"
+        elif is_physical(master, kind):
+            group = "taps"
+        elif kind.startswith("CORE_TIE"):
+            group = "tie cells"
+        elif name in synthesized:
+            group = "synthesized"
+        else:
+            group = next((added for added, pattern in ADDED_KINDS if pattern.search(leaf)), "other")
+        counts[group] += 1
+        if group == "other" and len(others) < 5:
+            others.append(f"{name} ({master})")
+    counts["placed"] = sum(counts[group] for group in BREAKDOWN)
+    return counts, others
 
 
 def is_physical(name, kind):
@@ -165,13 +228,16 @@ def sourced_file(path, source):
     raise CheckError(f"unparsed source line in {path}: {source.strip()}")
 
 
-def eco_changes(signoff_dir, level):
+def eco_changes(signoff_dir, revision, level, start_def):
     """Cells that the ECO added, resized and moved, from the frozen figures of its sign-off run"""
-    report = os.path.join(signoff_dir, f"{level}_eco", "report.json")
+    report = os.path.join(signoff_dir, revisions.run(revision, level), "report.json")
     if not os.path.isfile(report):
         raise CheckError(f"missing input: {report}")
     with open(report) as handle:
-        figures = json.load(handle).get("figures", {})
+        content = json.load(handle)
+    figures = content.get("figures", {})
+    if start_def not in content.get("inputs", {}):
+        raise CheckError(f"{report} does not name {start_def} among its inputs, so its ECO started elsewhere")
     names = ["cells_added", "cells_resized", "cells_moved", "cells_removed", "placed_cells"]
     missing = [name for name in names if not isinstance(figures.get(name), (int, float))]
     if missing:
@@ -211,21 +277,24 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff")
     parser.add_argument("--clock-source", choices=["signoff", "layout"], default="signoff",
                         help="layout times the flow's final netlists and one extraction: not sign-off figures")
-    parser.add_argument("--sdc-dir", help="default constraints, and eco for the ECO revision")
-    parser.add_argument("--revision", choices=["base", "eco"], default="base",
-                        help="eco reads LEVEL/eco/final.def and the sign-off runs LEVEL_eco, and holds the hold-buffer "
-                             "area and the cells changed to their limits")
+    parser.add_argument("--sdc-dir", help="the revision's constraints unless given")
+    parser.add_argument("--revision", choices=revisions.REVISIONS, default="base",
+                        help="picks each level's database and sign-off run. After a hold ECO the hold-buffer area is "
+                             "held to its limit, and after any ECO the cells changed.")
     parser.add_argument("--hold-pattern", default=r"^hold[0-9]+$", help="name of a hold repair buffer")
     parser.add_argument("--out", default="build/checks/figures")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    eco = arguments.revision == "eco"
+    revision = arguments.revision
+    eco = revision != "base"
+    hold_eco = revisions.SDC_DIRS[revision] == "eco"
     if eco and arguments.stage == "placed":
-        parser.error("the ECO revision is judged on its final databases")
+        parser.error("an ECO revision is judged on its final databases")
     if arguments.sdc_dir is None:
-        arguments.sdc_dir = "eco" if eco else "constraints"
+        arguments.sdc_dir = revisions.SDC_DIRS[revision]
+    say(f"revision {revision}: " + ", ".join(f"{level} {revisions.FOLDERS[revision][level]}" for level in LEVELS))
 
     failures = []
     notes = []
@@ -243,19 +312,32 @@ def main():
         placed_layouts = {}
         stage_def = "6_place.def" if arguments.stage == "placed" else "final.def"
         tasks = {}
+        stage_defs = {level: os.path.join(revisions.database(arguments.build_dir, revision, level), stage_def)
+                      for level in LEVELS}
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             for level in LEVELS:
-                path = os.path.join(arguments.build_dir, level, "eco" if eco else "layout", stage_def)
-                tasks[(level, arguments.stage)] = pool.submit(layout_session, arguments.out, level, path,
-                                                              arguments.stage, arguments.hold_pattern, arguments.timeout)
+                lefs = []
+                if level == TOP:
+                    lefs = [os.path.join(revisions.database(arguments.build_dir, revision, partition), "routed",
+                                         f"{partition}.lef") for partition in PARTITIONS]
+                tasks[(level, arguments.stage)] = pool.submit(layout_session, arguments.out, level, stage_defs[level],
+                                                              arguments.stage, arguments.hold_pattern,
+                                                              arguments.timeout, lefs)
+                # Utilization is defined at placement, which no ECO redoes
                 if arguments.stage == "final" and level in PARTITIONS:
                     path = os.path.join(arguments.build_dir, level, "layout", "6_place.def")
                     tasks[(level, "placed")] = pool.submit(layout_session, arguments.out, level, path, "placed",
-                                                           arguments.hold_pattern, arguments.timeout)
+                                                           arguments.hold_pattern, arguments.timeout, [])
             for (level, tag), future in tasks.items():
                 (layouts if tag == arguments.stage else placed_layouts)[level] = future.result()
         if arguments.stage == "placed":
             placed_layouts = layouts
+
+        # Placed cells by where they come from
+        breakdowns = {}
+        for level in LEVELS:
+            netlist = os.path.join(arguments.build_dir, level, "synth", "synth.v")
+            breakdowns[level] = breakdown(stage_defs[level], netlist, layouts[level]["masters"])
     except CheckError as error:
         say(str(error))
         print("FAIL figures")
@@ -317,6 +399,20 @@ def main():
         judge("all", f"SLVT share of {total_cells} cells (%)", f"{share:.1f}", f"at most {SLVT_MAX_PCT:.0f}",
               share <= SLVT_MAX_PCT)
 
+    # Placed cells by origin, which must add up to the cells counted above
+    weights = {level: copies.get(level, 1) for level in LEVELS}
+    totals = {group: sum(weights[level] * breakdowns[level][0][group] for level in LEVELS)
+              for group in breakdowns[TOP][0]}
+    for level in LEVELS:
+        counts, others = breakdowns[level]
+        figures_out["levels"][level]["placed_cells"] = counts
+        if counts["placed"] != cell_counts(layouts[level])[0]:
+            failures.append(f"{level}: {counts['placed']} placed cells by origin, but {cell_counts(layouts[level])[0]} "
+                            "by master")
+        if others:
+            notes.append(f"{level}: {counts['other']} placed cells of no known origin, for example {', '.join(others)}")
+    figures_out["placed_cells_overall"] = totals
+
     # Hold buffers
     for level in LEVELS:
         _count, area, _slvt = cell_counts(layouts[level])
@@ -330,30 +426,32 @@ def main():
         if arguments.stage == "final" and not buffers:
             judge(level, "hold-buffer area (%)", "no instance matches the hold-buffer name",
                   f"pattern {arguments.hold_pattern}", False)
-        elif arguments.revision == "eco":
+        elif hold_eco:
             judge(level, "hold-buffer area (%)", value, f"at most {limit:.0f} after the ECO", share <= limit)
         else:
             rows.append((level, "hold-buffer area, base (%)", value, f"at most {limit:.0f} after the ECO", "note"))
 
-    # Cells changed by the ECO, against the base's count
-    if eco:
-        for level in LEVELS:
-            try:
-                counts, report = eco_changes(arguments.signoff_dir, level)
-            except (CheckError, OSError, ValueError) as error:
-                judge(level, "cells added, resized or moved (%)", "cannot be read", f"at most {ECO_CHANGED_MAX_PCT:.0f}",
-                      False)
-                say(str(error))
-                continue
-            base_cells = counts["placed_cells"] - counts["cells_added"] + counts["cells_removed"]
-            changed = counts["cells_added"] + counts["cells_resized"] + counts["cells_moved"]
-            share = 100.0 * changed / base_cells if base_cells > 0 else float("inf")
-            figures_out["levels"][level]["eco_cells"] = dict(counts, base_cells=base_cells)
-            figures_out["levels"][level]["eco_changed_pct"] = round(share, 3)
-            value = (f"{share:.2f} ({counts['cells_added']} + {counts['cells_resized']} + {counts['cells_moved']}"
-                     f" of {base_cells})")
-            judge(level, "cells added, resized or moved (%)", value, f"at most {ECO_CHANGED_MAX_PCT:.0f}",
-                  share <= ECO_CHANGED_MAX_PCT)
+    # Cells changed by each level's ECO, against the count of the database it started from
+    for level in LEVELS:
+        if revisions.start(revision, level) is None:
+            continue
+        start_revision, limit = revisions.start(revision, level)
+        start_def = os.path.join("build", level, revisions.FOLDERS[start_revision][level], "final.def")
+        target = f"at most {limit:g} of {start_revision}"
+        try:
+            counts, report = eco_changes(arguments.signoff_dir, revision, level, start_def)
+        except (CheckError, OSError, ValueError) as error:
+            judge(level, "cells added, resized or moved (%)", "cannot be read", target, False)
+            say(str(error))
+            continue
+        base_cells = counts["placed_cells"] - counts["cells_added"] + counts["cells_removed"]
+        changed = counts["cells_added"] + counts["cells_resized"] + counts["cells_moved"]
+        share = 100.0 * changed / base_cells if base_cells > 0 else float("inf")
+        figures_out["levels"][level]["eco_cells"] = dict(counts, base_cells=base_cells, start=start_revision)
+        figures_out["levels"][level]["eco_changed_pct"] = round(share, 3)
+        value = (f"{share:.2f} ({counts['cells_added']} + {counts['cells_resized']} + {counts['cells_moved']}"
+                 f" of {base_cells})")
+        judge(level, "cells added, resized or moved (%)", value, target, share <= limit)
 
     # Clock figures from flat sessions
     placed = arguments.stage == "placed"
@@ -362,26 +460,16 @@ def main():
                         "the clock figures in the table come from placed netlists with ideal clocks")
     source = "placed" if placed else arguments.clock_source
     root = arguments.signoff_dir if source == "signoff" else arguments.build_dir
-    if eco and source == "signoff":
-        # The flat sessions find each level under its own name, so link the
-        # ECO's runs under those names
-        root = os.path.join(arguments.out, "signoff_eco")
-        os.makedirs(root, exist_ok=True)
-        for level in LEVELS:
-            link = os.path.join(root, level)
-            if os.path.lexists(link):
-                os.remove(link)
-            os.symlink(os.path.abspath(os.path.join(arguments.signoff_dir, f"{level}_eco")), link)
-    elif eco:
-        failures.append("the ECO's clock figures come from its sign-off runs only: --clock-source layout is refused")
+    if eco and source != "signoff":
+        failures.append("an ECO's clock figures come from its sign-off runs only: --clock-source layout is refused")
         root = None
     if source == "layout":
         notes.append("clock figures from the layout flow's final netlists and its one extraction: not sign-off figures")
     try:
         if root is None:
             raise flat_timing.CheckError("no input for the clock figures")
-        results = flat_timing.run_all("figures", root, source, os.path.join(arguments.out, "flat"),
-                                      arguments.sdc_dir, arguments.jobs, arguments.timeout, True)
+        results = flat_timing.run_all("figures", root, source, revision, os.path.join(arguments.out, "flat"),
+                                      arguments.sdc_dir, arguments.jobs, arguments.timeout, True, CLOCK_CORNERS)
     except flat_timing.CheckError as error:
         results = {}
         failures.append(f"clock figures: {error}")
@@ -441,13 +529,13 @@ def main():
         figures_out.setdefault("clock_slew_ps", {})[f"{mode}_{corner}"] = {"worst": round(worst, 2), "pin": worst_pin,
                                                                            "pins": len(slews)}
         instances = {instance: partition for instance, partition in
-                     flat_timing.partition_instances(flat_timing.level_inputs(root, source)[TOP])}
+                     flat_timing.partition_instances(flat_timing.level_inputs(root, source, revision)[TOP])}
         try:
             limits = {level: clock_path_limits(arguments.sdc_dir, level, mode) for level in LEVELS}
         except CheckError as error:
             failures.append(f"clock figures {mode} {corner}: {error}")
             continue
-        if eco:
+        if hold_eco:
             for level in [level for level in LEVELS if limits[level] is None]:
                 failures.append(f"clock figures {mode} {corner}: the ECO's constraints of {level} set no -clock_path limit")
         over = []
@@ -471,6 +559,13 @@ def main():
     print(f"{'level':<10} {'figure':<48} {'value':>28} {'target':>32}  verdict")
     for level, figure, value, target, verdict in rows:
         print(f"{level:<10} {figure:<48} {value:>28} {target:>32}  {verdict}")
+    print()
+    names = ["level", "copies"] + BREAKDOWN + ["placed", "taps", "fill", "blocks"]
+    print(" ".join(f"{name:>13}" for name in names))
+    for level in LEVELS:
+        counts = breakdowns[level][0]
+        print(f"{level:>13} {weights[level]:>13}" + "".join(f" {counts[name]:>13}" for name in names[2:]))
+    print(f"{'all':>13} {'':>13}" + "".join(f" {totals[name]:>13}" for name in names[2:]))
     figures_out["failures"] = failures
     figures_out["notes"] = notes
     with open(os.path.join(arguments.out, "figures.json"), "w") as handle:

@@ -297,6 +297,11 @@ record setup [worst max] [sta::endpoint_violation_count max]
 record hold [worst min] [sta::endpoint_violation_count min]
 progress "timed setup and hold"
 
+# Transition against the constraints' limits, flat across the partitions' pins
+report_check_types -max_slew -violators > $result_file.slew.rpt
+record slew [sta::max_slew_violation_count]
+progress "[sta::max_slew_violation_count] pins over their transition limit"
+
 # Write the worst paths for the log
 report_checks -path_delay max -group_path_count 5 -digits 3 > $result_file.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $result_file.hold.rpt

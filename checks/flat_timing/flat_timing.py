@@ -12,8 +12,11 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "flat_session.tcl")
-TOP = "struma_bev"
-PARTITIONS = ["bev_lane", "bev_grid"]
+sys.path.insert(0, os.path.dirname(HERE))
+import revisions  # noqa: E402
+
+TOP = revisions.TOP
+PARTITIONS = revisions.PARTITIONS
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 
@@ -40,22 +43,34 @@ def partition_instances(netlist):
     return found
 
 
-def level_inputs(root, source):
+def level_folder(root, source, revision, level):
+    """Sign-off's run of the level, or the level's database in the build"""
+    if source == "signoff":
+        return os.path.join(root, revisions.run(revision, level))
+    return revisions.database(root, revision, level)
+
+
+def level_inputs(root, source, revision="base"):
     """Return the netlist of each level from sign-off's outputs, the layout's final or its placed netlists"""
-    name = "6_place.v" if source == "placed" else "final.v"
-    netlists = {level: os.path.join(root, level, "layout", name) for level in PARTITIONS + [TOP]}
+    def path(level):
+        folder = level_folder(root, source, revision, level)
+        if source == "signoff":
+            return os.path.join(folder, "layout", "final.v")
+        return os.path.join(folder, "6_place.v" if source == "placed" else "final.v")
+    netlists = {level: path(level) for level in PARTITIONS + [TOP]}
     missing = [path for path in netlists.values() if not os.path.isfile(path)]
     if missing:
         raise CheckError("missing input: " + ", ".join(missing))
     return netlists
 
 
-def parasitics_of(root, source, corner, instances):
+def parasitics_of(root, source, revision, corner, instances):
     """Sign-off writes parasitics for each corner, the layout flow one extraction for all"""
     def path(level):
+        folder = level_folder(root, source, revision, level)
         if source == "signoff":
-            return os.path.join(root, level, "parasitics", f"{corner}.spef")
-        return os.path.join(root, level, "layout", "final.spef")
+            return os.path.join(folder, "parasitics", f"{corner}.spef")
+        return os.path.join(folder, "final.spef")
     return [("-", path(TOP))] + [(instance, path(partition)) for instance, partition in instances]
 
 
@@ -108,6 +123,8 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
                     result[key] = (float(fields[1]), int(fields[2]))
                 elif key == "register" and len(fields) == 6:
                     result["registers"].append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5])))
+                elif key == "slew" and len(fields) == 2:
+                    result["slew"] = int(fields[1])
                 elif key == "clock" and len(fields) == 3:
                     result["clocks"][fields[1]] = float(fields[2])
                 elif key == "clock_slew" and len(fields) == 3:
@@ -133,24 +150,25 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
         return {"error": f"sta exited with {process.returncode}, see {log}"}
     if routed and sorted(result["references"]) != ["core_clk", "lite_clk"]:
         return {"error": f"the session set no port reference from the top's own registers, see {log}"}
-    if not result.get("done") or "setup" not in result or "hold" not in result or len(result["crossing_worst"]) != 2:
+    if not result.get("done") or "setup" not in result or "hold" not in result or "slew" not in result \
+            or len(result["crossing_worst"]) != 2:
         return {"error": f"the session ended early, see {log}"}
     return result
 
 
-def run_all(name, root, source, out, sdc_dir, jobs, timeout, figures):
+def run_all(name, root, source, revision, out, sdc_dir, jobs, timeout, figures, corners=CORNERS):
     """Run every mode and corner; return {(mode, corner): result}"""
     os.makedirs(out, exist_ok=True)
     placed = source == "placed"
-    netlists = level_inputs(root, source)
+    netlists = level_inputs(root, source, revision)
     instances = partition_instances(netlists[TOP])
     say(name, "partitions: " + ", ".join(f"{instance} ({partition})" for instance, partition in instances))
     tasks = {}
     for mode in MODES:
         sdc = os.path.join(sdc_dir, f"{TOP}_{mode}.sdc")
         check_sdc(sdc)
-        for corner in CORNERS:
-            parasitics = [] if placed else parasitics_of(root, source, corner, instances)
+        for corner in corners:
+            parasitics = [] if placed else parasitics_of(root, source, revision, corner, instances)
             missing = [path for _instance, path in parasitics if not os.path.isfile(path)]
             if missing:
                 raise CheckError("missing input: " + ", ".join(missing))
@@ -170,15 +188,19 @@ def main():
     parser = argparse.ArgumentParser(description="Time the top with its partitions' netlists linked.")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--signoff-dir", default="build/signoff",
-                        help="sign-off output root, with LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
-    source.add_argument("--layout-dir", help="build root with LEVEL/layout/final.v and final.spef: "
+                        help="sign-off output root, with RUN/layout/final.v and RUN/parasitics/CORNER.spef")
+    source.add_argument("--layout-dir", help="build root with LEVEL/FOLDER/final.v and final.spef: "
                                              "the flow's one extraction at every corner, not sign-off figures")
-    source.add_argument("--placed-dir", help="build root with LEVEL/layout/6_place.v: placed netlists, no parasitics")
-    parser.add_argument("--sdc-dir", default="constraints")
+    source.add_argument("--placed-dir", help="build root with LEVEL/FOLDER/6_place.v: placed netlists, no parasitics")
+    parser.add_argument("--revision", choices=revisions.REVISIONS, default="base",
+                        help="picks each level's database folder and sign-off run, and the default constraints")
+    parser.add_argument("--sdc-dir", help="the revision's constraints unless given")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     arguments = parser.parse_args()
+    if arguments.sdc_dir is None:
+        arguments.sdc_dir = revisions.SDC_DIRS[arguments.revision]
 
     name = "flat_timing"
     if arguments.placed_dir:
@@ -190,10 +212,12 @@ def main():
     else:
         source, root = "signoff", arguments.signoff_dir
         label = ""
+    say(name, f"revision {arguments.revision}, constraints in {arguments.sdc_dir}/")
     try:
         if label:
             say(name, label)
-        results = run_all(name, root, source, arguments.out, arguments.sdc_dir, arguments.jobs, arguments.timeout, False)
+        results = run_all(name, root, source, arguments.revision, arguments.out, arguments.sdc_dir, arguments.jobs,
+                          arguments.timeout, False)
     except CheckError as error:
         say(name, str(error))
         print("FAIL flat_timing")
@@ -205,7 +229,8 @@ def main():
 
     failures = []
     rows = []
-    print(f"{'mode':<6} {'corner':<6} {'setup WNS (ps)':>15} {'failing':>8} {'hold WNS (ps)':>14} {'failing':>8}")
+    print(f"{'mode':<6} {'corner':<6} {'setup WNS (ps)':>15} {'failing':>8} {'hold WNS (ps)':>14} {'failing':>8} "
+          f"{'over slew limit':>16}")
     for (mode, corner), result in sorted(results.items()):
         if "error" in result:
             failures.append(f"{mode} {corner}: {result['error']}")
@@ -213,9 +238,11 @@ def main():
             continue
         setup, setup_count = result["setup"]
         hold, hold_count = result["hold"]
-        print(f"{mode:<6} {corner:<6} {setup:>15.1f} {setup_count:>8} {hold:>14.1f} {hold_count:>8}")
+        print(f"{mode:<6} {corner:<6} {setup:>15.1f} {setup_count:>8} {hold:>14.1f} {hold_count:>8} "
+              f"{result['slew']:>16}")
         rows.append({"mode": mode, "corner": corner, "setup_wns_ps": setup, "setup_failing": setup_count,
-                     "hold_wns_ps": hold, "hold_failing": hold_count, "references": result["references"],
+                     "hold_wns_ps": hold, "hold_failing": hold_count, "slew_violations": result["slew"],
+                     "references": result["references"],
                      "crossing_worst": result["crossing_worst"], "crossings": result["crossings"]})
         if setup < 0:
             failures.append(f"{mode} {corner}: setup slack {setup:.1f} ps at {setup_count} endpoints, "
@@ -223,6 +250,9 @@ def main():
         if hold < 0:
             failures.append(f"{mode} {corner}: hold slack {hold:.1f} ps at {hold_count} endpoints, "
                             f"see {arguments.out}/{mode}_{corner}.txt.hold.rpt")
+        if result["slew"] > 0:
+            failures.append(f"{mode} {corner}: {result['slew']} pins over their transition limit, "
+                            f"see {arguments.out}/{mode}_{corner}.txt.slew.rpt")
 
     print("port references, mean clock arrival over the top's own registers:")
     for (mode, corner), result in sorted(results.items()):
@@ -250,7 +280,8 @@ def main():
                                     f"worst {first['slack_ps']:.1f} ps from {first['start']} to {first['end']}, "
                                     f"see {crossing_file}")
 
-    summary = {"source": label or "sign-off outputs", "root": root, "results": rows, "failures": failures}
+    summary = {"revision": arguments.revision, "sdc_dir": arguments.sdc_dir, "source": label or "sign-off outputs",
+               "root": root, "results": rows, "failures": failures}
     with open(os.path.join(arguments.out, "flat_timing.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
 
