@@ -57,8 +57,8 @@ SIGNOFF_CHECKS_PARALLEL ?= 3
 SIGNOFF_FAILED := build/signoff/failed.txt
 SIGNOFF_RUNS := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
 	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco
-PROJECT_CHECKS ?= equivalence equivalence-bev_lane_fix floorplan-check check-scan-shift check-flat-timing check-figures \
-	check-eco-room check-top-ir check-top-ir-eco check-eco check-reset-x check-latency check-units check-fix
+PROJECT_CHECKS ?= equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
+	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix
 
 # Build steps that come before each run
 signoff_build_bev_lane_eco := eco-bev_lane

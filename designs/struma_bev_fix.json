@@ -69,11 +69,7 @@
       "+test=first_tile +seed=8 +verilator+rand+reset+2",
       "+test=drain_stall +seed=9",
       "+test=boundary +seed=10",
-      "+test=registers +seed=11",
-      "+test=dropped_padding +seed=12",
-      "+test=dropped_pair +seed=13",
-      "+test=dropped_read +seed=14",
-      "+test=dropped_reset +seed=15"
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

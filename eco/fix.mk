@@ -176,15 +176,15 @@ $(FIX_ECO_TOP)/final.sha: $(FIX_ECO_TOP)/8_route.odb ECO_FORCE
 	$(call eco_stamp,$@,$< $(top_eco_sdc) $(eco_scripts) flow/final.tcl flow/merge_gds.py eco/count_changes.py \
 		build/struma_bev/layout/final.def $(FIX_ECO_LANE)/final.gds build/bev_grid/eco/final.gds)
 
-$(FIX_ECO_TOP)/final.odb: $(FIX_ECO_TOP)/final.sha
-	$(call fix_final,struma_bev,$(FIX_ECO_TOP),eco/struma_bev_func.sdc,build/struma_bev/layout/final.def,$(ECO_LIMIT_PCT))
+$(FIX_ECO_TOP)/final.odb: $(FIX_ECO_TOP)/final.sha $(FIX_TOP)/final.odb
+	$(call fix_final,struma_bev,$(FIX_ECO_TOP),eco/struma_bev_func.sdc,$(FIX_TOP)/final.def,$(ECO_LIMIT_PCT))
 
 .PHONY: fix fix-eco fix-lane fix-top fix-eco-lane fix-eco-top
 fix-lane: $(FIX_LANE)/final.odb $(FIX_LANE)/routed/abstract.sha
 fix-top: fix-lane $(FIX_TOP)/final.odb
 fix: fix-top
 fix-eco-lane: $(FIX_ECO_LANE)/final.odb $(FIX_ECO_LANE)/routed/abstract.sha
-fix-eco-top: fix-eco-lane $(FIX_ECO_TOP)/final.odb
+fix-eco-top: fix-eco-lane fix-top $(FIX_ECO_TOP)/final.odb
 fix-eco: fix-eco-top
 
 # Project checks of the release 1.1 revisions on the patched copy: the unit
@@ -212,3 +212,25 @@ check-fix-grid:
 			|| failed="$$failed $${pair##*:}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-fix-grid: failed:$$failed"; exit 1; fi
+
+# The own steps must fail on bad inputs: the equivalence of the patched RTL
+# on the release 1.0 lane (exit 1, not equivalent), and the patch script on
+# a register that the netlists lack and on the grid's routed netlist
+.PHONY: check-fix-fault
+check-fix-fault: build/bev_lane_fix/synth/synth.v
+	-@$(MAKE) --no-print-directory equivalence-bev_lane_fix EQ_NETLIST_bev_lane_fix=build/bev_lane/layout/final.v \
+		EQ_ROOT=$(realpath build)/equivalence/fix_fault
+	@failed=""; \
+	status=$$(cat build/equivalence/fix_fault/bev_lane_fix/exit_status 2>/dev/null || echo none); \
+	if [ "$$status" = 1 ]; then echo "check-fix-fault: the 1.0 lane is not equivalent to the patched RTL (exit 1)"; \
+	else failed="$$failed equivalence($$status)"; fi; \
+	mkdir -p build/fix/fault; \
+	if python3 eco/fix_patch.py --old-synth build/bev_lane/synth/synth.v --new-synth build/bev_lane_fix/synth/synth.v \
+		--routed build/bev_lane/layout/final.v --register 'no_such_register*' --out build/fix/fault/patch.tcl; then \
+		failed="$$failed unknown_register"; else echo "check-fix-fault: an unknown register stops the patch"; fi; \
+	if python3 eco/fix_patch.py --old-synth build/bev_lane/synth/synth.v --new-synth build/bev_lane_fix/synth/synth.v \
+		--routed build/bev_grid/layout/final.v $(foreach register,$(FIX_REGISTERS),--register '$(register)') \
+		--out build/fix/fault/patch.tcl; then \
+		failed="$$failed other_database"; else echo "check-fix-fault: another level's database stops the patch"; fi; \
+	if [ -n "$$failed" ]; then echo "check-fix-fault: NOT found:$$failed"; exit 1; fi; \
+	echo "check-fix-fault: every fault was found"

@@ -39,6 +39,30 @@ output_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
+# Release 1.1 tests of DROPPED, in a bench of their own because the
+# design's bench holds its twelve runs
+[[extra_bench]]
+top = "struma_bev_tb"
+files = [
+  "build/fix/src/rtl/regfile_128x64.sv",
+  "build/fix/src/rtl/reset_sync.sv",
+  "build/fix/src/rtl/bev_grid_fifo.sv",
+  "build/fix/src/rtl/bev_grid_arbiter.sv",
+  "build/fix/src/rtl/bev_grid_crossbar.sv",
+  "build/fix/src/rtl/bev_grid_bank.sv",
+  "build/fix/src/rtl/bev_grid_drain.sv",
+  "build/fix/src/rtl/bev_grid.sv",
+  "build/fix/src/rtl/bev_top_ingress.sv",
+  "build/fix/src/rtl/bev_top_egress.sv",
+  "build/fix/src/rtl/bev_top_lite.sv",
+  "build/fix/src/rtl/bev_top_sequencer.sv",
+  "build/fix/src/rtl/bev_top_counters.sv",
+  "build/fix/src/rtl/struma_bev.sv",
+  "build/fix/src/model/bev_model_pkg.sv",
+  "build/fix/src/tb/struma_bev_tb.sv",
+]
+plusargs = ["+test=dropped_padding +seed=12", "+test=dropped_pair +seed=13", "+test=dropped_read +seed=14", "+test=dropped_reset +seed=15"]
+
 [[mode]]
 name = "func"
 sdc = ["eco/bev_lane_func.sdc"]

@@ -5,11 +5,12 @@ design = "designs/struma_bev_fix.json"
 # axil_clk is clk divided by two outside the block, with coinciding rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# The ECO's databases, the routed base that the top's ECO starts from, the
-# lane's hold ECO on its functional ECO and the grid's ECO, and their runs
+# The ECO's databases, the fix top that the top's ECO starts from (a copy of
+# the base top's files), the lane's hold ECO on its functional ECO and the
+# grid's ECO, and their runs
 [vars]
 eco = "build/struma_bev/fix_eco"
-base = "build/struma_bev/layout"
+base = "build/struma_bev/fix"
 lane = "build/bev_lane/fix_eco"
 grid = "build/bev_grid/eco"
 lane_run = "build/signoff/bev_lane_fix_eco"
@@ -68,6 +69,16 @@ output_ns = [0.0, 0.5]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Release 1.1 tests of DROPPED, in a bench of their own because the
+# design's bench holds its twelve runs
+[[extra_bench]]
+top = "struma_bev_tb"
+files = [
+  "build/fix/src/model/bev_model_pkg.sv",
+  "build/fix/src/tb/struma_bev_tb.sv",
+]
+plusargs = ["+test=dropped_padding +seed=12", "+test=dropped_pair +seed=13", "+test=dropped_read +seed=14", "+test=dropped_reset +seed=15"]
 
 [[mode]]
 name = "func"
