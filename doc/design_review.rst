@@ -2,7 +2,8 @@ Struma-BEV design review
 ========================
 
 The plan was reviewed against the requirements before design work began, and
-again when later work changed the architecture (DR-11 to DR-14). Each finding
+again when later work changed the architecture (DR-11 to DR-14) and for the
+release 1.1 change of DROPPED (DR-15 to DR-18). Each finding
 below was shown with a concrete failing case. The fixes are part of the
 Struma-BEV specification, and the last column names the test or run in this
 repository that covers each one.
@@ -53,8 +54,8 @@ repository that covers each one.
      - ``tests/unit/grid``, bench ``test=random`` and the mutant run
    * - DR-4
      - medium
-     - The read-to-write latency is 12 cycles without conflicts, but when all
-       eight pipes send to one bank the last update waits 7 more (19), and
+     - The read-to-write latency is 11 cycles without conflicts, but when all
+       eight pipes send to one bank the last update waits 7 more (18), and
        with full FIFOs it exceeds 100 cycles.
      - None possible in an arbiter. The 16-cycle requirement is read as the
        uncontended pipeline depth, and the specification states the worst
@@ -155,6 +156,53 @@ repository that covers each one.
        registers was tried and dropped (specification, Hold at the top's
        registers).
      - top layout hold report, hold-buffer share in ``checks/figures``
+   * - DR-15
+     - high
+     - The fix revisions named the release 1.0 synthesized netlist as their
+       own. About 8% of a random tile's pillars have valid = 0 inside the
+       tile. The 1.0 netlist counts them on ``ctl_dropped`` and the ECO netlist
+       does not, so equivalence fails at ``ctl_dropped``, gate simulation fails
+       DROPPED against the patched model, and a frozen check that keeps logic
+       fails on the new gates.
+     - The patched RTL is synthesized with the frozen script and is the fix
+       revisions' synthesized netlist. Their design files name the patched
+       RTL, model and bench, and the fix's frozen check does not keep logic.
+     - sign-off of ``bev_lane_fix`` and ``struma_bev_fix`` (equivalence, gate
+       simulation, bench, levels, frozen)
+   * - DR-16
+     - medium
+     - The valid bit stops at the sum stage, so counting valid pillars outside
+       the tile at the last stage needs a new flip-flop per pipe. These are two
+       new sinks of the gated pipe clock, which break the frozen clock tree and
+       must also join a scan chain.
+     - The count is taken at the sum stage from its valid bit and bounds into
+       the existing ``ctl_dropped`` register. No flip-flop is added, and
+       ``ctl_dropped`` pulses one cycle earlier, as the specification states.
+     - frozen clock tree and scan shift of ``bev_lane_fix``, bench
+       ``test=dropped_pair`` and ``test=dropped_read``, the lane unit test's
+       cycle check
+   * - DR-17
+     - high
+     - The project's own checks read only the release 1.0 files, so a full
+       sign-off would pass them without judging fix or fix_eco. No revision
+       with 10 ps of hold uncertainty had been timed flat, and paths between
+       partitions read 2 to 15 ps worse flat than through the views
+       (``u_lane0/u_reader.reads_done`` to ``u_sequencer.reads_done_q[0]`` at
+       -1.9 ps flat with 10 ps). The lane unit test counts invalid pillars as
+       dropped and fails on the patched copy.
+     - Every check that judges a revision takes the revision and runs for
+       eco, fix and fix_eco, flat timing with each revision's own
+       constraints. The lane unit test is patched with the RTL.
+     - ``make signoff``: flat timing, scan shift, figures, four-state check
+       and unit tests for each of the four revisions
+   * - DR-18
+     - low
+     - CI ran only the base configurations on ``rtl/`` and ``tb/``, so an edit
+       to the base bench or model that moves a patch's context stayed green
+       until hours into a full sign-off.
+     - CI applies the ``eco/fix`` patches to a copy and runs the fix
+       revisions' lock, design and bench checks.
+     - CI (``make test``)
 
 The following were recomputed and found sound: the beat and word layout, the
 rotation arithmetic and cell index, one level of forwarding for two and three

@@ -293,15 +293,31 @@ be the same in both, and the hashes in the two revisions' ``MANIFEST.txt`` show
 whether it is. The setup WNS, worst hold slack and hold-buffer area of both
 revisions are tabled with the run records.
 
+Release 1.1 adds two revisions, ``fix`` and ``fix_eco``, which carry the new
+meaning of DROPPED(s): only valid pillars whose cell falls outside the tile are
+counted, and padding with valid = 0 no longer is (Struma-BEV interface,
+section Dropped pillars). ``fix`` stands beside ``base`` and ``fix_eco`` beside
+``eco``, with the same rules. What you see change from release 1.0 is the value
+of DROPPED(s) when the DMA pads a sweep, nothing else: pins, register map,
+latency, throughput, outline, power grid and feed points are the same. Inside
+the block, the lane's ``ctl_dropped`` pulses one cycle earlier, which no port
+shows. The lane's GDS, netlist, SPEF and Liberty change, and with them the
+top's GDS in ``fix`` and the top's own views in ``fix_eco``, so take every file
+from one revision. Software that reads DROPPED(s) as a count of dropped
+pillars of every kind must take the padding from its own DMA descriptors from
+release 1.1 on.
+
 Hand-off
 --------
 
-``make hand-off`` builds the views of both revisions into
-``build/handoff/<revision>/<level>/``, where ``<revision>`` is ``base`` or
-``eco`` and ``<level>`` is ``struma_bev``, ``bev_lane`` or ``bev_grid``. Use
-``make hand-off-base`` or ``make hand-off-eco`` for one revision. From a clean
-checkout the targets first build each level's layout, and for ``eco`` its ECO,
-through the make targets of the flow. The views are written again only when the
+``make hand-off`` builds the views of every revision into
+``build/handoff/<revision>/<level>/``, where ``<revision>`` is ``base``,
+``eco``, ``fix`` or ``fix_eco`` and ``<level>`` is ``struma_bev``, ``bev_lane``
+or ``bev_grid``. Use ``make hand-off-base``, ``hand-off-eco``,
+``hand-off-fix`` or ``hand-off-fix_eco`` for one revision. The ECO revisions'
+views need the sign-off runs whose parasitics their ECOs read, so build them
+after ``make signoff``. The targets otherwise build each level's layout and
+ECO through the make targets of the flow. The views are written again only when the
 content of their inputs changes (the final database, GDS and netlist, the
 partitions' views, the sign-off configuration and its SDC files, and the
 scripts). ``LAYOUT_THREADS`` and ``LAYOUT_CPUS`` set the threads and cores of

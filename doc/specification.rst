@@ -237,7 +237,7 @@ drain of the previous tile runs under the load.
 
 The goal is at most 660 cycles, which leaves about 12 cycles for the hand-offs
 that this estimate does not see. The drain does not lie on this path. It can
-start about 16 cycles after the last scatter read (12 cycles of pipeline and the
+start about 15 cycles after the last scatter read (11 cycles of pipeline and the
 ``ctl_done`` and ``ctl_lanes_done`` pulses) and takes 256 cycles and the 3-cycle
 accept loop, so it ends about 275 cycles after the last read. The next scatter
 cannot start before about 392 cycles after it (4 + 384 + 4), so the backbone can
@@ -1022,6 +1022,56 @@ fall under it. The top's hold repair uses delay cells, so that its hold
 buffers take about 3% of the top's cell area before the ECO, against the 8%
 allowed after it. Setup WNS, worst hold slack and hold-buffer area before and
 after the ECO are tabled in run 16.
+
+Release 1.1: functional ECO of the lane
+---------------------------------------
+
+Release 1.1 changes what DROPPED(s) counts (Struma-BEV interface, section
+Dropped pillars). The change arrives after sign-off, so it is made as a
+functional ECO on the routed lane, and release 1.0 stays buildable as it was.
+Nothing else changes at any port: the same ``ctl_dropped[1:0]`` pins, the same
+register map, read-to-write latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Lane
+     - Grid
+     - Top
+   * - fix
+     - functional ECO on the base lane
+     - base
+     - base top with the fix lane's views
+   * - fix_eco
+     - hold and transition ECO on the fix lane
+     - ECO revision
+     - hold and transition ECO of the base top with the fix_eco lane's views
+
+The RTL, model, bench and lane unit-test changes are patches in ``eco/fix``
+that make applies to a copy of the sources in ``build/fix/src``. The patched
+RTL is synthesized with the release 1.0 script, and that netlist is the fix
+revisions' synthesized netlist, against which the ECO netlist is proved. The
+fix revisions' design files name the patched RTL, model and bench.
+
+The new count needs the valid bit and the bounds of the sum stage, which
+already feed the last stage's keep register. It is taken from the sum stage's
+registers into the existing ``ctl_dropped`` register, qualified by the
+reader's record of a read in the sum stage, so no flip-flop is added and the
+gated pipe clock keeps its sinks. A form that kept the 1.0 cycle would need
+the valid bit one stage further, which is a new flip-flop in each pipe.
+
+The ECO copies the fan-in of the changed registers (``ctl_dropped[0]`` and
+``ctl_dropped[1]``) from the new netlist into the routed base lane. A net
+whose fan-in has the same structure down to registers and ports as a net of
+the 1.0 netlist, and whose driver still stands in the routed database, is
+reused, so only the gates that are really new are added. The old count's
+gates, which then drive nothing, are removed. The new cells are placed in the
+whitespace next to the cells they connect to, every other cell is locked, and
+only the nets whose pins changed are routed again. Pins, outline, power grid
+and clock tree stay as they are. The fix lane is held to at most 0.5% of the
+base lane's instances changed and setup WNS of 0 or better at SS, and its
+hold and transition ECO to the 3% and the limits of the ECO revision.
 
 Verification
 ------------

@@ -148,3 +148,53 @@ the ECO's SDCs and a ``[frozen]`` table against the base's ``final.def``. The
 top's configuration takes the partitions' ECO views and GDS, and finds their
 runs in ``build/signoff/bev_lane_eco`` and ``build/signoff/bev_grid_eco``, so
 the partitions must pass their whole runs first.
+
+Functional ECO of the lane (release 1.1)
+----------------------------------------
+
+Release 1.1 changes what DROPPED counts. The patches in ``fix/`` (RTL, model,
+bench and the lane unit test) are applied by ``eco/fix.mk`` to a copy of
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` in ``build/fix/src``, and the
+patched RTL is synthesized with the release 1.0 script into
+``build/bev_lane_fix/synth/synth.v``.
+
+``fix_patch.py`` compares that netlist with the 1.0 netlist and the routed
+lane's netlist. For each changed register (``FIX_REGISTERS``, the two bits of
+``ctl_dropped``) it copies the gates in front of the data input from the new
+netlist, stopping at registers, ports and every net whose fan-in has the same
+structure as a net of the 1.0 netlist whose driver still stands in the
+routed database with the same function. It writes the cells and connections
+as a Tcl patch, and fails on a register that the routed netlist lacks or on a
+constant in a cone. Register names match between the netlists, gate and net
+names do not, which is why nets are matched by structure.
+
+``fix.tcl`` applies the patch to the routed base lane: it adds the cells,
+moves each register's data input to its new cone, removes the old gates that
+then drive nothing, places each new cell at the mean of the cells it connects
+to, legalizes it with every other cell locked, destroys the wires of each net
+whose pins changed and routes those nets again. The final stage, GDS merge and
+routed views are the base flow's. ``count_changes.py`` holds the result to
+0.5% of the base lane's instances. The hold and transition ECO then runs on
+the fix lane with ``eco.tcl``, as for the ECO revision, with the parasitics of
+the fix lane's sign-off. The top of ``fix`` is the base top with the fix lane's
+views and GDS, and the top of ``fix_eco`` is ``eco.tcl`` on the base top with
+the fix_eco lane's and the ECO grid's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``fix-sources``
+     - ``build/fix/src``, the patched copy
+   * - ``fix-lane``
+     - ``build/bev_lane/fix``: ``patch.tcl``, the final files, ``changes.json``
+       and the routed views
+   * - ``fix-top``
+     - ``build/struma_bev/fix``: the base top's files and the GDS merged with
+       the fix lane
+   * - ``fix-eco-lane``, ``fix-eco-top``
+     - ``build/bev_lane/fix_eco`` and ``build/struma_bev/fix_eco``
+   * - ``check-fix``
+     - The unit tests, four-state check and latency probe on the patched copy,
+       and the supply nets of each release 1.1 ECO against its start
