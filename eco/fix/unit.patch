@@ -1,5 +1,5 @@
 diff --git a/tests/unit/lane/bev_lane_tb.sv b/tests/unit/lane/bev_lane_tb.sv
-index 84c3da0..74873e7 100644
+index d540982..54dc857 100644
 --- a/tests/unit/lane/bev_lane_tb.sv
 +++ b/tests/unit/lane/bev_lane_tb.sv
 @@ -51,6 +51,16 @@ module bev_lane_tb;
@@ -66,7 +66,7 @@ index 84c3da0..74873e7 100644
        if (ctl_reads_done) begin
          reads_done_count++;
          reads_done_cycle = cycle;
-@@ -239,9 +282,8 @@ module bev_lane_tb;
+@@ -259,9 +302,8 @@ module bev_lane_tb;
        if (reference(positions[pillar], cos, sin, tx, ty, target_cell)) begin
          expected[pillar % 2].push_back({target_cell, features[pillar]});
          kept++;
@@ -77,7 +77,7 @@ index 84c3da0..74873e7 100644
      end
      drops_seen = 0;
      reads_done_count = 0;
-@@ -290,7 +332,7 @@ module bev_lane_tb;
+@@ -318,7 +360,7 @@ module bev_lane_tb;
          && credit_percent == 100 && first_update_cycle - start_cycle != 10) begin
        fail($sformatf("first update %0d cycles after ctl_start, expected 10", first_update_cycle - start_cycle));
      end
@@ -86,7 +86,7 @@ index 84c3da0..74873e7 100644
               name, groups, kept, expected_drops, reads_done_cycle - start_cycle);
    endtask
  
-@@ -324,6 +366,8 @@ module bev_lane_tb;
+@@ -352,6 +394,8 @@ module bev_lane_tb;
      repeat (length) @(negedge clk);
      rst_n <= 1'b1;
      repeat (2) @(negedge clk);
@@ -95,7 +95,7 @@ index 84c3da0..74873e7 100644
      for (int stream = 0; stream < 2; stream++) begin
        expected[stream].delete();
        outstanding[stream] = 0;
-@@ -364,6 +408,24 @@ module bev_lane_tb;
+@@ -392,6 +436,24 @@ module bev_lane_tb;
      load_tile(3, 1'b0);
      scatter(1, 16'h376D, 16'h2000, 18'h3FF80, 18'h00040, 0, "worked example");
  
@@ -120,7 +120,7 @@ index 84c3da0..74873e7 100644
      $display("random rotations, gaps in the load");
      for (int tile = 0; tile < 6; tile++) begin
        int groups;
-@@ -422,6 +484,11 @@ module bev_lane_tb;
+@@ -450,6 +512,11 @@ module bev_lane_tb;
      load_tile(48, 1'b1);
      scatter(16, cos, sin, tx, ty, 40, "after reset");
  

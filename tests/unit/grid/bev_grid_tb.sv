@@ -59,8 +59,17 @@ module bev_grid_tb;
   logic [511:0] top_data;
   logic        top_last;
   int          next_beat = 0;
+  int          last_beat_sent = -1;
   int          first_beat_cycle = 0;
   int          last_beat_cycle = 0;
+
+  // Macro reads of the tile, counted apart in the drain
+  localparam int MACROS = 16 / NUM_BANKS;
+  localparam int DRAIN_READS = 128;
+
+  int macro_updates [NUM_BANKS][MACROS];
+  int update_reads [NUM_BANKS][MACROS];
+  int drain_reads [NUM_BANKS][MACROS];
 
   function automatic logic [63:0] channel_max(logic [63:0] a, logic [63:0] b);
     logic [63:0] result;
@@ -106,6 +115,51 @@ module bev_grid_tb;
     end
   end
 
+  // Count the read enables of every macro
+  // An unknown enable counts as a read, because the macro may take it as one.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    for (genvar m = 0; m < MACROS; m++) begin : g_macro
+      always @(posedge clk) begin
+        if (dut.reset_n === 1'b1 && dut.u_bank[b].u_rmw.u_macro[m].read_enable !== 1'b0) begin
+          if (dut.drain_mode) begin
+            drain_reads[b][m]++;
+          end else begin
+            update_reads[b][m]++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic clear_reads();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        macro_updates[b][m] = 0;
+        update_reads[b][m] = 0;
+        drain_reads[b][m] = 0;
+      end
+    end
+  endtask
+
+  // Expect one read for each update, and one for each of the macro's 128
+  // words in a drain. A rewind reads some words again, so the drain count is
+  // only checked where every beat is accepted at once.
+  task automatic check_reads(string name, bit whole_drain);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        if (update_reads[b][m] != macro_updates[b][m]) begin
+          fail($sformatf("%s: bank %0d macro %0d read %0d times for %0d updates", name, b, m,
+                         update_reads[b][m], macro_updates[b][m]));
+        end
+        if (whole_drain && drain_reads[b][m] != DRAIN_READS) begin
+          fail($sformatf("%s: bank %0d macro %0d read %0d times in the drain, expected %0d", name, b, m,
+                         drain_reads[b][m], DRAIN_READS));
+        end
+      end
+    end
+    clear_reads();
+  endtask
+
   // Send queued updates like a lane, one per credit
   always @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
@@ -127,6 +181,7 @@ module bev_grid_tb;
           upd_cell[9*t +: 9] <= 9'(queue_cell[t][0]);
           upd_data[64*t +: 64] <= queue_data[t][0];
           expected[queue_cell[t][0]][t/2] = channel_max(expected[queue_cell[t][0]][t/2], queue_data[t][0]);
+          macro_updates[queue_cell[t][0] % NUM_BANKS][(t / 2) * MACROS / 4]++;
           credits[t]--;
           sent++;
           void'(queue_cell[t].pop_front());
@@ -146,6 +201,16 @@ module bev_grid_tb;
     top_data <= drain_data;
     top_last <= drain_last;
     drain_accept <= 1'b0;
+
+    // Check that each beat follows the last one or repeats the oldest beat not accepted
+    if (top_valid && draining) begin
+      if (int'(top_beat) != last_beat_sent + 1 && int'(top_beat) != next_beat) begin
+        fail($sformatf("beat %0d sent after beat %0d while beat %0d waits for its accept", top_beat,
+                       last_beat_sent, next_beat));
+      end
+      last_beat_sent = int'(top_beat);
+    end
+
     if (top_valid && draining && int'(top_beat) == next_beat && $urandom_range(99) < accept_percent) begin
       drain_accept <= 1'b1;
       for (int h = 0; h < 2; h++) begin
@@ -199,6 +264,7 @@ module bev_grid_tb;
     start_cycle = cycle;
     accept_percent = percent;
     next_beat = 0;
+    last_beat_sent = -1;
     draining = 1'b1;
     while (done_count == start_done && cycle - start_cycle < 4000) begin
       @(posedge clk);
@@ -219,6 +285,7 @@ module bev_grid_tb;
     end
     $display("%s: %0d updates, %0d conflict cycles, 256 beats in %0d cycles", name, sent - tile_updates,
              conflict_cycles - tile_conflicts, last_beat_cycle - first_beat_cycle + 1);
+    check_reads(name, percent == 100);
     tile_updates = sent;
     tile_conflicts = conflict_cycles;
     for (int t = 0; t < 8; t++) begin
@@ -244,6 +311,7 @@ module bev_grid_tb;
       queue_gap[t].delete();
     end
     clear_expected();
+    clear_reads();
     start_done = done_count;
     rst_n <= 1'b1;
     release_cycle = cycle;
@@ -434,6 +502,7 @@ module bev_grid_tb;
     scatter();
     accept_percent = 70;
     next_beat = 0;
+    last_beat_sent = -1;
     draining = 1'b1;
     repeat (150) @(posedge clk);
     $display("reset in the middle of a drain");

@@ -38,7 +38,7 @@ for banks in 8 4; do
     if [ $start = random ]; then
       options="--random-start $banks bev_grid"
     fi
-    (cd "$work" && timeout 60 "$root/tools/simulate" -f "$work/files.f" "$here/bev_grid_tb.sv" --top bev_grid_tb \
+    (cd "$work" && timeout 60 "$root/tools/simulate" -f "$work/files.f" "$here/bev_grid_tb.sv" --top bev_grid_tb --threads 1 \
          --param NUM_BANKS=$banks --seed $banks $options > "$log" 2>&1)
     result=$?
     grep -E '^(reset|latency|single|directed|conflict|random|empty|tile|ERROR)' "$log" | head -40

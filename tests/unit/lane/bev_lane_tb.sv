@@ -177,6 +177,21 @@ module bev_lane_tb;
     writer_edges_before = writer_edges;
   end
 
+  // Count the sweep-buffer writes of each load
+  // A feature-buffer write on a position slice lands on a word that is written
+  // again before any scatter reads it, so only the count shows it.
+  int position_writes = 0;
+  int feature_writes = 0;
+  int position_writes_due = 0;
+  int feature_writes_due = 0;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      position_writes += int'(dut.position_write !== 1'b0);
+      feature_writes += int'(dut.feature_write !== 1'b0);
+    end
+  end
+
   // Fill the tile with pillars around the tile
   task automatic make_tile(input int pillars, input bit wide, input bit in_tile = 1'b0);
     for (int i = 0; i < 512; i++) begin
@@ -204,6 +219,11 @@ module bev_lane_tb;
       int phase;
       group = (beat / 3) % 128;
       phase = beat % 3;
+      if (beat < 384 && phase == 0) begin
+        position_writes_due += (beat == beats - 1) ? 1 : 2;
+      end else if (beat < 384) begin
+        feature_writes_due++;
+      end
       while (gaps && ($urandom % 4) == 0) begin
         @(negedge clk);
         load_valid <= 1'b0;
@@ -285,6 +305,14 @@ module bev_lane_tb;
     if (max_read_cycles > 0 && reads_done_cycle - start_cycle > max_read_cycles) begin
       fail($sformatf("reads took %0d cycles, limit %0d", reads_done_cycle - start_cycle, max_read_cycles));
     end
+    if (position_writes != position_writes_due || feature_writes != feature_writes_due) begin
+      fail($sformatf("%0d position and %0d feature buffer writes since the last scatter, expected %0d and %0d",
+                     position_writes, feature_writes, position_writes_due, feature_writes_due));
+    end
+    position_writes = 0;
+    feature_writes = 0;
+    position_writes_due = 0;
+    feature_writes_due = 0;
     if (groups > 0 && kept > 0 && (reference(positions[0], cos, sin, tx, ty, ignored_cell) ||
                                    reference(positions[1], cos, sin, tx, ty, ignored_cell))
         && credit_percent == 100 && first_update_cycle - start_cycle != 10) begin

@@ -37,7 +37,7 @@ run() {
   shift
   echo "sim: $name"
   local log
-  log=$(tools/simulate "${models[@]}" "${rtl[@]}" "$here/bev_lane_tb.sv" --top bev_lane_tb "$@" 2>&1)
+  log=$(tools/simulate "${models[@]}" "${rtl[@]}" "$here/bev_lane_tb.sv" --top bev_lane_tb --threads 1 "$@" 2>&1)
   local status=$?
   echo "$log" | sed 's/^/    /'
   if [ $status -ne 0 ] || [ "$(echo "$log" | tail -n 1)" != "PASS" ]; then
