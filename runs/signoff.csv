@@ -51,6 +51,34 @@ bev_lane_eco,setup_slack_ns,0.046907
 bev_lane_eco,synth_cells,11711
 bev_lane_eco,timed_endpoints,12580
 bev_lane_eco,wire_length_um,79809.8
+bev_lane_fix,bench_tile_cycles,649
+bev_lane_fix,cell_area_um2,2247.83
+bev_lane_fix,changed_cells_pct,0.0545368
+bev_lane_fix,core_area_um2,7663.16
+bev_lane_fix,die_area_um2,8047.02
+bev_lane_fix,excepted_endpoints,0
+bev_lane_fix,exceptions,2
+bev_lane_fix,hold_slack_ns,0.006245
+bev_lane_fix,period_ns,1
+bev_lane_fix,power_mw,16.0339
+bev_lane_fix,setup_slack_ns,0.046915
+bev_lane_fix,synth_cells,11710
+bev_lane_fix,timed_endpoints,12580
+bev_lane_fix,wire_length_um,79883.8
+bev_lane_fix_eco,bench_tile_cycles,649
+bev_lane_fix_eco,cell_area_um2,2249.71
+bev_lane_fix_eco,changed_cells_pct,0.245332
+bev_lane_fix_eco,core_area_um2,7663.16
+bev_lane_fix_eco,die_area_um2,8047.02
+bev_lane_fix_eco,excepted_endpoints,0
+bev_lane_fix_eco,exceptions,2
+bev_lane_fix_eco,hold_slack_ns,0.003978
+bev_lane_fix_eco,period_ns,1
+bev_lane_fix_eco,power_mw,16.0356
+bev_lane_fix_eco,setup_slack_ns,0.046915
+bev_lane_fix_eco,synth_cells,11710
+bev_lane_fix_eco,timed_endpoints,12580
+bev_lane_fix_eco,wire_length_um,79897.3
 struma_bev,bench_tile_cycles,649
 struma_bev,cell_area_um2,2980.02
 struma_bev,core_area_um2,61685.4
@@ -79,3 +107,32 @@ struma_bev_eco,setup_slack_ns,0.035426
 struma_bev_eco,synth_cells,10752
 struma_bev_eco,timed_endpoints,19406
 struma_bev_eco,wire_length_um,257455
+struma_bev_fix,bench_tile_cycles,649
+struma_bev_fix,cell_area_um2,2980.02
+struma_bev_fix,core_area_um2,61685.4
+struma_bev_fix,die_area_um2,63912.8
+struma_bev_fix,excepted_endpoints,8
+struma_bev_fix,exceptions,6
+struma_bev_fix,hold_slack_ns,0.005531
+struma_bev_fix,max_delays_ns,3
+struma_bev_fix,period_ns,1
+struma_bev_fix,power_mw,205.994
+struma_bev_fix,setup_slack_ns,0.036133
+struma_bev_fix,synth_cells,10752
+struma_bev_fix,timed_endpoints,19406
+struma_bev_fix,wire_length_um,257164
+struma_bev_fix_eco,bench_tile_cycles,649
+struma_bev_fix_eco,cell_area_um2,2990.96
+struma_bev_fix_eco,changed_cells_pct,0.879927
+struma_bev_fix_eco,core_area_um2,61685.4
+struma_bev_fix_eco,die_area_um2,63912.8
+struma_bev_fix_eco,excepted_endpoints,8
+struma_bev_fix_eco,exceptions,6
+struma_bev_fix_eco,hold_slack_ns,0.00443
+struma_bev_fix_eco,max_delays_ns,3
+struma_bev_fix_eco,period_ns,1
+struma_bev_fix_eco,power_mw,206.013
+struma_bev_fix_eco,setup_slack_ns,0.035426
+struma_bev_fix_eco,synth_cells,10752
+struma_bev_fix_eco,timed_endpoints,19406
+struma_bev_fix_eco,wire_length_um,257455

@@ -463,7 +463,108 @@ are estimates, because their timing views are typical only.
      - 0
      - 53,623
 
+   * - 20, functional ECO of the lane, working tree
+     - ``bev_lane``
+     - ``final`` of fix, sign-off without bench checks
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,383
+   * - 21, closing sign-off, base
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,383
+   * - 21, closing sign-off, base
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +4.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,229
+   * - 21, closing sign-off, base
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +36.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 53,612
+   * - 21, closing sign-off, ECO
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +4.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,385
+   * - 21, closing sign-off, ECO
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +4.1
+     - 0
+     - +6.2 (10 ps uncertainty)
+     - 0
+     - 0
+     - 10,230
+   * - 21, closing sign-off, ECO
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +35.4
+     - 0
+     - +4.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 53,623
+   * - 21, closing sign-off, fix
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 4,383
+   * - 21, closing sign-off, fix
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +36.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 53,612
+   * - 21, closing sign-off, fix_eco
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.9
+     - 0
+     - +4.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,385
+   * - 21, closing sign-off, fix_eco
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +35.4
+     - 0
+     - +4.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 53,623
+
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
 from its ``final.def`` and the grid's congestion map from its
-``8_global_route.def``. They show the base layouts of run 18.
+``8_global_route.def``. They show the base layouts of run 18, which run 21
+rebuilt byte for byte.
