@@ -57,8 +57,8 @@ its estimate at 8 banks and 5% over at 4, but the design as a whole is closest
 to the plan at 8 (52,500 unique cells against 53,000), and only 8 banks keep
 the tile period within its goal. The lane came out at 59% of its estimate,
 because its two pipes and FIFOs need fewer cells than planned. Nothing was
-added to make up the difference, so the design has about 88,000 placed cells
-in place of the planned 113,000.
+added to make up the difference, so synthesis gives about 88,000 cells over
+the four lanes, the grid and the top.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +87,73 @@ in place of the planned 113,000.
      - 53,000
      - 52,548
      -
-   * - placed, at 8 banks
+   * - all instances, at 8 banks
      - 113,000
      - 87,681
      -
+
+Layout adds the clock trees, timing repair, buffers at the partitions' ports,
+hold buffers and tie cells, while scan insertion swaps flip-flops without
+adding cells. The count of placed cells after layout is thus the planned size
+to compare with the 113,000 of the requirement, and it comes out at about
+120,000, 6% over. The table gives the base revision as built in run 21,
+measured by ``checks/figures`` on the final databases. Tap cells and fill are
+counted apart, and the lane is counted four times in the total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From synthesis
+     - Clock tree
+     - Timing repair
+     - Port buffers
+     - Hold buffers
+     - Tie cells
+     - Placed
+     - Taps
+   * - ``bev_lane``, each
+     - 11,568
+     - 95
+     - 1,860
+     - 187
+     - 959
+     - 0
+     - 14,669
+     - 984
+   * - ``bev_grid``
+     - 29,359
+     - 294
+     - 5,200
+     - 292
+     - 3,267
+     - 1,024
+     - 39,436
+     - 2,724
+   * - ``struma_bev``, own cells
+     - 10,601
+     - 637
+     - 8,153
+     - 629
+     - 1,799
+     - 1
+     - 21,820
+     - 6,224
+   * - all instances
+     - 86,232
+     - 1,311
+     - 20,793
+     - 1,669
+     - 8,902
+     - 1,025
+     - 119,932
+     - 12,884
+
+"From synthesis" counts the cells of the synthesized netlist that stand in the
+final database by name, which is fewer than synthesis wrote (11,711 in the
+lane), since the layout removes or replaces some of them. The ECO revision
+adds 304 cells, for 120,236 placed. Release 1.1 adds 8 cells and removes 3 in
+each lane, for 119,952 placed in fix and 120,256 in fix_eco (run 21).
 
 Clocks and modes
 ----------------
@@ -531,8 +594,9 @@ cycle, the last waits 7 cycles more, for 18 between the same two edges. When
 the streams keep aiming at one bank until the FIFOs are full, each stream is
 served once in 8 cycles and an update can queue behind about 15 others in the
 lane and grid FIFOs, for roughly 8 x 15 + 11 = 131 cycles. The latency test
-counts the same edges and prints the figure on conflict-free tiles and on tiles
-with the worst conflicts.
+(``tests/latency``) counts the same edges. In run 21 it measured 11 cycles
+over 2,048 conflict-free updates, 18 for eight updates from one read to one
+bank, and 126 for a full tile aimed at one bank.
 
 Top
 ---
