@@ -44,7 +44,7 @@ wires short, and not by bit number, so the bits of a bus are not in sequence.
 ``clk`` (y 205.8 um), ``rst_n`` and the load stream's ``tvalid``, ``tready``
 and ``tlast`` lie together near y 203.6 to 205.8 um on the west edge, and
 ``axil_clk`` (x 8.08 um) lies among the AXI4-Lite pins. Take every position
-from the LEF of the revision that you integrate. Both revisions have the same
+from the LEF of the revision that you integrate. All four revisions have the same
 pins.
 
 Clocks
@@ -261,7 +261,8 @@ it.
 Revisions
 ---------
 
-Two revisions are delivered, and each has its own sign-off at every level.
+Each release is delivered in two revisions, and each revision has its own
+sign-off at every level.
 
 .. list-table::
    :header-rows: 1

@@ -1047,7 +1047,7 @@ Measured figure: see runs/.
 ECO revision
 ------------
 
-Two revisions are delivered. The base revision closes with the figures in the
+Each release has two revisions. The base revision closes with the figures in the
 first column, and the ECO, a script on the base database, raises the margin for
 aging that automotive qualification asks for.
 
