@@ -113,6 +113,20 @@ The hold ECO of the fix lane made the same 26 additions, 9 resizes and one
 move as that of the base lane, and the top's hold ECO with the fix_eco lane's
 views the same 192 changes as with the ECO lane's.
 
+Hand-off
+--------
+
+After the run, ``make hand-off`` in the same build wrote the views of the four
+revisions in 3 min 30 s (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist
+and SDC per mode, 33 files a revision), and its file check passed on every
+level. Each manifest names commit ``5403078`` with one file changed in the
+work tree, ``runs/signoff.csv``, which ``--record`` had written.
+
+.. code-block:: text
+
+   hand-off: fix: build/handoff/fix/MANIFEST.txt lists 33 files from 5403078f11fb, work tree not clean (1 files changed or untracked)
+   hand-off: fix_eco: build/handoff/fix_eco/MANIFEST.txt lists 33 files from 5403078f11fb, work tree not clean (1 files changed or untracked)
+
 Not checked in this run
 -----------------------
 
