@@ -35,9 +35,8 @@ equivalence_libs = $(call level_libs,$(1)) $(RVT_LIBS)
 # Write a stage's stamp only when the hash of its inputs changes
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@printf '%s\n' $(3) | sha256sum >> $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+	@temp=$(1).new.$$$$; { cat $(2) | sha256sum; printf '%s\n' $(3) | sha256sum; } > $$temp; \
+		if cmp -s $$temp $(1); then rm $$temp; else mv $$temp $(1); echo "stamp: $(1) changed"; fi
 endef
 
 .PHONY: FORCE
