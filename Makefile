@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include eco/fix.mk
+-include lp/lp.mk
 include checks/checks.mk
 
 .PHONY: all synth equivalence early signoff test lock
@@ -44,21 +45,31 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 # Full sign-off
 # The layout of every level is built first, partitions ahead of the top,
 # because the top needs their views and passed runs. Then the sign-off runs
-# of the four revisions go side by side, SIGNOFF_PARALLEL at a time, each
+# of the six revisions go side by side, SIGNOFF_PARALLEL at a time, each
 # after the runs and ECO stages that it reads: a top after its partitions'
 # runs, an ECO after the run whose parasitics it repairs on. A failed run is
 # listed and its dependents still run, so every level is judged, and the
 # target fails at the end. The project's checks follow, side by side too.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
-SIGNOFF_BUILD ?= synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images
+# RELEASE=1.2 signs off the lp and lp_eco revisions alone, which read
+# nothing of the earlier revisions but the base floorplans' pins.
+RELEASE ?= all
+SIGNOFF_BUILD_all := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images lp-layout
+SIGNOFF_BUILD_1.2 := lp-layout
+SIGNOFF_BUILD ?= $(SIGNOFF_BUILD_$(RELEASE))
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CHECKS_PARALLEL ?= 3
 SIGNOFF_FAILED := build/signoff/failed.txt
-SIGNOFF_RUNS := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
-	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco
-PROJECT_CHECKS ?= equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
-	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix
+SIGNOFF_RUNS_1.2 := bev_lane_lp bev_grid_lp struma_bev_lp bev_lane_lp_eco bev_grid_lp_eco struma_bev_lp_eco
+SIGNOFF_RUNS_all := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
+	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco $(SIGNOFF_RUNS_1.2)
+SIGNOFF_RUNS := $(SIGNOFF_RUNS_$(RELEASE))
+PROJECT_CHECKS_1.2 := equivalence-lp floorplan-check-lp checks-lp checks-lp_eco check-eco-room-lp check-lp-grid check-lp \
+	check-power-breakdown-lp
+PROJECT_CHECKS_all := equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
+	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix $(PROJECT_CHECKS_1.2)
+PROJECT_CHECKS ?= $(PROJECT_CHECKS_$(RELEASE))
 
 # Build steps that come before each run
 signoff_build_bev_lane_eco := eco-bev_lane
@@ -68,8 +79,14 @@ signoff_build_bev_lane_fix := fix-lane
 signoff_build_struma_bev_fix := fix-top
 signoff_build_bev_lane_fix_eco := fix-eco-lane
 signoff_build_struma_bev_fix_eco := fix-eco-top
+signoff_build_bev_lane_lp := lp-lane
+signoff_build_bev_grid_lp := lp-grid
+signoff_build_struma_bev_lp := lp-top
+signoff_build_bev_lane_lp_eco := lp-eco-lane
+signoff_build_bev_grid_lp_eco := lp-eco-grid
+signoff_build_struma_bev_lp_eco := lp-eco-top
 
-.PHONY: signoff $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(addprefix signoff-check-,$(PROJECT_CHECKS))
+.PHONY: signoff $(addprefix signoff-run-,$(SIGNOFF_RUNS_all)) $(addprefix signoff-check-,$(PROJECT_CHECKS_all))
 signoff-run-struma_bev: signoff-run-bev_lane signoff-run-bev_grid
 signoff-run-bev_lane_eco: signoff-run-bev_lane
 signoff-run-bev_grid_eco: signoff-run-bev_grid
@@ -77,14 +94,18 @@ signoff-run-struma_bev_eco: signoff-run-struma_bev signoff-run-bev_lane_eco sign
 signoff-run-struma_bev_fix: signoff-run-bev_lane_fix signoff-run-bev_grid
 signoff-run-bev_lane_fix_eco: signoff-run-bev_lane_fix
 signoff-run-struma_bev_fix_eco: signoff-run-struma_bev signoff-run-bev_lane_fix_eco signoff-run-bev_grid_eco
+signoff-run-struma_bev_lp: signoff-run-bev_lane_lp signoff-run-bev_grid_lp
+signoff-run-bev_lane_lp_eco: signoff-run-bev_lane_lp
+signoff-run-bev_grid_lp_eco: signoff-run-bev_grid_lp
+signoff-run-struma_bev_lp_eco: signoff-run-struma_bev_lp signoff-run-bev_lane_lp_eco signoff-run-bev_grid_lp_eco
 
-$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+$(addprefix signoff-run-,$(SIGNOFF_RUNS_all)): signoff-run-%:
 	@echo "signoff: $*"
 	@$(if $(signoff_build_$*),$(MAKE) --no-print-directory $(signoff_build_$*) &&) \
 		signoff run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_ARGS) --out build/signoff/$* \
 		|| { echo "signoff: $* failed"; echo $* >> $(SIGNOFF_FAILED); }
 
-$(addprefix signoff-check-,$(PROJECT_CHECKS)): signoff-check-%:
+$(addprefix signoff-check-,$(PROJECT_CHECKS_all)): signoff-check-%:
 	@echo "signoff: $*"
 	@$(MAKE) --no-print-directory $* || { echo "signoff: $* failed"; echo $* >> $(SIGNOFF_FAILED); }
 
@@ -101,10 +122,10 @@ signoff:
 # every fault. The bev_grid placement and the floorplan check come from
 # flow/layout.mk.
 # The top's mutants and coverage are drawn over the RTL of every level, so CI
-# runs them there alone to stay near 20 minutes. The release 1.1 revisions'
-# checks run on the patched copy, so that a change to the base that breaks a
-# patch fails here.
-CI_LEVELS := $(LEVELS) bev_lane_fix struma_bev_fix
+# runs them there alone to stay near 20 minutes. The checks of the release
+# 1.1 and 1.2 revisions run on their patched copies, so that a change to the
+# base that breaks a patch fails here.
+CI_LEVELS := $(LEVELS) bev_lane_fix struma_bev_fix bev_lane_lp bev_grid_lp struma_bev_lp
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_SIGNOFF_CHECKS_struma_bev ?= lock,design,bench,mutants,coverage
 CI_PLACE_TARGET ?= ci-grid-place
@@ -114,6 +135,7 @@ CI_FLOORPLAN_CHECK ?= floorplan-check-bev_grid
 .PHONY: $(foreach level,$(CI_LEVELS),ci-signoff-$(level)) ci-equivalence
 
 ci-signoff-bev_lane_fix ci-signoff-struma_bev_fix: fix-sources
+ci-signoff-bev_lane_lp ci-signoff-bev_grid_lp ci-signoff-struma_bev_lp: lp-sources
 
 $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only $(or $(CI_SIGNOFF_CHECKS_$*),$(CI_SIGNOFF_CHECKS)) --out build/signoff/$*.ci

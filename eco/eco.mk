@@ -25,11 +25,12 @@ eco_sdc = eco/$(1)_func.sdc eco/$(1)_shift.sdc eco/aging.sdc constraints/$(1)_fu
 	constraints/$(1)_common.sdc
 eco_scripts = flow/kit.tcl tools/layout_hooks.tcl flow/route_top_hold.tcl
 
-# Rewrite a stamp only when the hash of the named files changes
+# Rewrite a stamp only when the hash of the named files changes. The
+# temporary file is the shell's own, so that two makes can stamp at once.
 define eco_stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "eco: $(1) changed"; fi
+	@temp=$(1).new.$$$$; cat $(2) | sha256sum > $$temp; \
+		if cmp -s $$temp $(1); then rm $$temp; else mv $$temp $(1); echo "eco: $(1) changed"; fi
 endef
 
 # Run one layout script on a level's ECO folder: level, script, log name,

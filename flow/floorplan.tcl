@@ -88,7 +88,32 @@ source $flow_dir/$level.tcl
 # Place the pins on the edges given above. A partition keeps its horizontal
 # pins on M4 alone, because no offset puts both the M4 and the M6 pins of a
 # mirrored lane on the top's tracks.
-if {$level eq "struma_bev"} {
+# A revision that keeps another's pins copies their shapes from
+# PIN_PLACEMENT, one line a shape (pin, shape index, layer, box).
+if {[info exists ::env(PIN_PLACEMENT)]} {
+  set tech [$db getTech]
+  set file [open $::env(PIN_PLACEMENT)]
+  set pins {}
+  while {[gets $file line] >= 0} {
+    lassign $line name index layer_name x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin placement names $name, which the netlist lacks"
+    }
+    if {![dict exists $pins $name $index]} {
+      dict set pins $name $index [odb::dbBPin_create $bterm]
+      [dict get $pins $name $index] setPlacementStatus PLACED
+    }
+    odb::dbBox_create [dict get $pins $name $index] [$tech findLayer $layer_name] $x_min $y_min $x_max $y_max
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $pins [$bterm getName]]} {
+      error "pin placement has no shape for [$bterm getName]"
+    }
+  }
+  puts "floorplan: [dict size $pins] pins copied from $::env(PIN_PLACEMENT)"
+} elseif {$level eq "struma_bev"} {
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 } else {
   place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

@@ -15,11 +15,12 @@ layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
 routed_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/routed/abstract.sha)
 
-# Rewrite a stamp only when the hash of the named files changes
+# Rewrite a stamp only when the hash of the named files changes. The
+# temporary file is the shell's own, so that two makes can stamp at once.
 define layout_stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "layout: $(1) changed"; fi
+	@temp=$(1).new.$$$$; cat $(2) | sha256sum > $$temp; \
+		if cmp -s $$temp $(1); then rm $$temp; else mv $$temp $(1); echo "layout: $(1) changed"; fi
 endef
 
 # Run one layout script for a level: level, script, extra environment
@@ -29,7 +30,7 @@ define run_layout
 		LAYOUT_DIR=$(abspath $(call layout_dir,$(1))) \
 		NETLIST=$(abspath build/$(1)/synth/synth.v) \
 		SDC=$(abspath constraints/$(1)_func.sdc) \
-		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) \
+		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) $(if $(PIN_PLACEMENT_DIR),PIN_PLACEMENT=$(abspath $(PIN_PLACEMENT_DIR))/$(1).tcl) \
 		taskset -c $(LAYOUT_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
 		|| { tail -20 $(abspath $(call layout_dir,$(1)))/$(2).log; exit 1; }
 endef
@@ -44,9 +45,11 @@ LAYOUT_FORCE:
 	build/%/layout/abstract.sha
 
 # Floorplan: die, macros and pins
+# With PIN_PLACEMENT_DIR set, a level takes its pins from LEVEL.tcl there
+# (place_pin commands) in place of placing them.
 build/%/layout/1_floorplan.sha: build/%/synth/synth.v LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/floorplan.tcl flow/$*.tcl \
-		$(if $(filter struma_bev,$*),$(routed_views)))
+		$(if $(filter struma_bev,$*),$(routed_views)) $(if $(PIN_PLACEMENT_DIR),$(PIN_PLACEMENT_DIR)/$*.tcl))
 
 build/struma_bev/layout/1_floorplan.sha: $(routed_views)
 
@@ -105,10 +108,12 @@ abstract-views-%: LAYOUT_FORCE
 	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1)
 
 # Clock tree and repair at the slow and fast corners
+# CLOCK_TREE_SCRIPT names the tree script of a revision (flow/NAME.tcl).
+CLOCK_TREE_SCRIPT ?= clock_tree
 .PRECIOUS: build/%/layout/7_cts.sha build/%/layout/7_cts.odb build/%/layout/8_route.sha build/%/layout/8_route.odb \
 	build/%/layout/9_final.sha build/%/layout/final.odb
 build/%/layout/7_cts.sha: build/%/layout/6_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/clock_tree.tcl \
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/$(CLOCK_TREE_SCRIPT).tcl \
 		$(if $(filter struma_bev,$*),flow/clock_top.tcl flow/clock_top_gates.tcl $(routed_views)))
 
 # The top is laid out on the partitions' routed views from its floorplan on.
@@ -118,7 +123,7 @@ build/struma_bev/layout/7_cts.sha: $(routed_views)
 build/struma_bev/layout/%.odb: LAYOUT_ENV = ROUTED_VIEWS=1
 
 build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
-	$(call run_layout,$*,clock_tree)
+	$(call run_layout,$*,$(CLOCK_TREE_SCRIPT))
 
 # Global route, repair on it, detailed route and fill
 build/%/layout/8_route.sha: build/%/layout/7_cts.odb LAYOUT_FORCE

@@ -1,0 +1,79 @@
+# Lane partition sign-off, low-power revision (release 1.2)
+include = "signoff/bev_lane_lp.limits.toml"
+design = "designs/bev_lane_lp.json"
+
+# The lp database and the routed base whose pins it keeps
+[vars]
+lp = "build/lp/build/bev_lane/layout"
+base = "build/bev_lane/layout"
+
+[files]
+synth = "build/lp/build/bev_lane/synth/synth.v"
+def = "$lp/final.def"
+gds = "$lp/final.gds"
+
+# A new implementation with the ports, pins and outline of release 1.0
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is laid out again from its own netlist, on the outline and with the pins of release 1.0"
+
+# Port budgets of the partition, derived in its constraints: each side of a
+# registered boundary keeps 250 ps of the 1000 ps cycle
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+# The tests of DROPPED of release 1.1, in a bench of their own because the
+# design's bench holds its twelve runs
+[[extra_bench]]
+top = "struma_bev_tb"
+files = [
+  "build/lp/rtl/regfile_128x64.sv",
+  "build/lp/rtl/reset_sync.sv",
+  "build/lp/rtl/bev_grid_fifo.sv",
+  "build/lp/rtl/bev_grid_arbiter.sv",
+  "build/lp/rtl/bev_grid_crossbar.sv",
+  "build/lp/rtl/bev_grid_bank.sv",
+  "build/lp/rtl/bev_grid_drain.sv",
+  "build/lp/rtl/bev_grid.sv",
+  "build/lp/rtl/bev_top_ingress.sv",
+  "build/lp/rtl/bev_top_egress.sv",
+  "build/lp/rtl/bev_top_lite.sv",
+  "build/lp/rtl/bev_top_sequencer.sv",
+  "build/lp/rtl/bev_top_counters.sv",
+  "build/lp/rtl/struma_bev.sv",
+  "build/lp/model/bev_model_pkg.sv",
+  "build/lp/tb/struma_bev_tb.sv",
+]
+plusargs = ["+test=dropped_padding +seed=12", "+test=dropped_pair +seed=13", "+test=dropped_read +seed=14", "+test=dropped_reset +seed=15"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bev_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bev_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+# simulated by the top's bench beside the lane
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
