@@ -98,4 +98,46 @@ check-lp-grid:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-lp-grid: failed:$$failed"; exit 1; fi
 
+# Macro clock pins of the lp tree before routing: gate, buffer, slew and
+# clock arrival against the registers beside each pin, at every corner. The
+# reports go to reports/ beside each level's 7_cts database, which lp-lane and
+# lp-grid build.
+LP_CLOCK_LEVELS := bev_lane bev_grid
+LP_CLOCK_CORNERS := SS FF TT
+LP_CLOCK_THREADS ?= 4
+LP_CLOCK_CPUS ?= $(LP_CPUS)
+
+# Run the macro clock report: level, corner, report, extra environment
+lp_clock_run = mkdir -p $(dir $(3)) && rm -f $(3) && env LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(abspath $(LP_BUILD)) \
+	LAYOUT_DIR=$(abspath $(LP_BUILD))/$(1)/layout SDC=$(abspath constraints)/$(1)_func.sdc \
+	THREADS=$(LP_CLOCK_THREADS) MACRO_CLOCK_REPORT=$(3) $(4) \
+	taskset -c $(LP_CLOCK_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(LP_CLOCK_THREADS) \
+	-log $(basename $(3)).log $(abspath flow/macro_clock_report.tcl) > /dev/null 2>&1
+
+lp_clock_report = $(abspath $(LP_BUILD))/$(1)/layout/reports/macro_clock_7_cts_$(2).rpt
+lp_clock_fault = $(abspath $(LP_BUILD))/bev_lane/layout/reports/macro_clock_fault_$(1).rpt
+
+.PHONY: lp-clock-report lp-clock-report-fault
+lp-clock-report:
+	@failed=0; \
+	$(foreach level,$(LP_CLOCK_LEVELS),$(foreach corner,$(LP_CLOCK_CORNERS), \
+		$(call lp_clock_run,$(level),$(corner),$(call lp_clock_report,$(level),$(corner))) || failed=1; \
+		echo "$(level) $(corner): $$(tail -1 $(call lp_clock_report,$(level),$(corner)) 2>/dev/null || echo 'no report')";)) \
+	exit $$failed
+
+# Each fault must fail the report, for its own reason: the first pin's buffer
+# removed, its gate taken off the clock, and a slew limit below the slews
+define lp_clock_expect_failure
+	@if $(call lp_clock_run,bev_lane,SS,$(call lp_clock_fault,$(1)),$(2)); then \
+		echo "lp-clock-report-fault: $(1) passed the report"; exit 1; fi
+	@grep -q '^FAIL: .*$(3)' $(call lp_clock_fault,$(1)) \
+		|| { echo "lp-clock-report-fault: $(1) failed without '$(3)'"; exit 1; }
+	@echo "lp-clock-report-fault: $(1) failed, $$(grep -m1 '^FAIL: .*$(3)' $(call lp_clock_fault,$(1)))"
+endef
+
+lp-clock-report-fault:
+	$(call lp_clock_expect_failure,buffer,MACRO_CLOCK_FAULT=buffer,has no clock buffer)
+	$(call lp_clock_expect_failure,clock,MACRO_CLOCK_FAULT=clock,has no clock arrival)
+	$(call lp_clock_expect_failure,limit,MACRO_CLOCK_SLEW_LIMIT=10,over 10 ps)
+
 include lp/tests.mk
