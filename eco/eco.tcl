@@ -19,6 +19,7 @@ foreach corner {SS FF} {
   }
   read_spef -corner $corner $spef
 }
+read_port_budgets
 
 # Report the start
 proc report_state {tag} {

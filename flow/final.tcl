@@ -20,6 +20,7 @@ write_spef $layout_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $layout_dir/final.spef
 }
+read_port_budgets
 set report $layout_dir/9_final_timing.rpt
 report_check_types -max_delay -scenes SS -format slack_only > $report
 report_check_types -min_delay -scenes FF -format slack_only >> $report

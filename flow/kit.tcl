@@ -90,6 +90,32 @@ proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 }
 
+# Read the constraints of a stage. After the tree, the port budgets take the
+# register nearest the clock's mean arrival as reference pin, chosen when the
+# SDC is read. With PORT_BUDGETS_ON_WIRES set, the first read leaves the
+# reference out, and read_port_budgets reads the SDC again once the stage has
+# its wires, so that the reference is chosen on wires as sign-off chooses it.
+proc read_stage_sdc {} {
+  if {[info exists ::env(PORT_BUDGETS_ON_WIRES)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set ::clock_tree_built 0
+    read_sdc $::env(SDC)
+    set ::clock_tree_built 1
+    set ::port_budgets_pending 1
+  } else {
+    read_sdc $::env(SDC)
+  }
+}
+
+proc read_port_budgets {} {
+  if {![info exists ::port_budgets_pending]} {
+    return
+  }
+  unset ::port_budgets_pending
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  puts "port budgets: read again on the stage's wires"
+}
+
 proc load_stage {stage} {
   global layout_dir level corner
   read_kit_lef
@@ -98,7 +124,7 @@ proc load_stage {stage} {
   }
   read_kit_liberty $corner
   read_db $layout_dir/$stage.odb
-  read_sdc $::env(SDC)
+  read_stage_sdc
   set_kit_rc
   set_kit_dont_use
 }
@@ -152,7 +178,7 @@ proc load_stage_corners {stage {corners {SS FF}}} {
     read_kit_liberty $corner $corner
   }
   read_db $layout_dir/$stage.odb
-  read_sdc $::env(SDC)
+  read_stage_sdc
   set_kit_rc
   set_kit_dont_use
 }

@@ -15,11 +15,12 @@ layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
 routed_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/routed/abstract.sha)
 
-# Rewrite a stamp only when the hash of the named files changes. The
+# Rewrite a stamp only when the hash of the named files, and of the settings
+# given as a third argument, changes. The
 # temporary file is the shell's own, so that two makes can stamp at once.
 define layout_stamp
 	@mkdir -p $(dir $(1))
-	@temp=$(1).new.$$$$; cat $(2) | sha256sum > $$temp; \
+	@temp=$(1).new.$$$$; { cat $(2) | sha256sum; $(if $(3),printf '%s\n' '$(3)' | sha256sum;) } > $$temp; \
 		if cmp -s $$temp $(1); then rm $$temp; else mv $$temp $(1); echo "layout: $(1) changed"; fi
 endef
 
@@ -31,6 +32,7 @@ define run_layout
 		NETLIST=$(abspath build/$(1)/synth/synth.v) \
 		SDC=$(abspath constraints/$(1)_func.sdc) \
 		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) $(if $(PIN_PLACEMENT_DIR),PIN_PLACEMENT=$(abspath $(PIN_PLACEMENT_DIR))/$(1).tcl) \
+		$(if $(ROUTE_SETUP_MARGIN),ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)) $(if $(PORT_BUDGETS_ON_WIRES),PORT_BUDGETS_ON_WIRES=1) \
 		taskset -c $(LAYOUT_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
 		|| { tail -20 $(abspath $(call layout_dir,$(1)))/$(2).log; exit 1; }
 endef
@@ -126,9 +128,12 @@ build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
 	$(call run_layout,$*,$(CLOCK_TREE_SCRIPT))
 
 # Global route, repair on it, detailed route and fill
+# ROUTE_SETUP_MARGIN (ps) sets the setup margin of the repair on extracted
+# wires, 0 when empty. PORT_BUDGETS_ON_WIRES=1 chooses the port budgets'
+# reference register on the stage's wires (flow/kit.tcl).
 build/%/layout/8_route.sha: build/%/layout/7_cts.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/route.tcl \
-		$(if $(filter struma_bev,$*),flow/route_top_ports.tcl flow/route_top_hold.tcl))
+		$(if $(filter struma_bev,$*),flow/route_top_ports.tcl flow/route_top_hold.tcl),$(if $(ROUTE_SETUP_MARGIN),route setup margin $(ROUTE_SETUP_MARGIN))$(if $(PORT_BUDGETS_ON_WIRES), port budgets on wires))
 
 build/%/layout/8_route.odb: build/%/layout/8_route.sha
 	$(call run_layout,$*,route)
@@ -137,7 +142,7 @@ build/%/layout/8_route.odb: build/%/layout/8_route.sha
 # failed merge removes final.odb, so that the next run merges again.
 build/%/layout/9_final.sha: build/%/layout/8_route.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/final.tcl flow/merge_gds.py \
-		$(if $(filter struma_bev,$*),$(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/final.gds)))
+		$(if $(filter struma_bev,$*),$(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/final.gds)),$(if $(PORT_BUDGETS_ON_WIRES),port budgets on wires))
 
 build/%/layout/final.odb: build/%/layout/9_final.sha
 	$(call run_layout,$*,final)

@@ -44,6 +44,7 @@ global_route -congestion_iterations 30 -congestion_report_file $layout_dir/8_con
 
 # Repair on the global routes at both corners
 estimate_parasitics -global_routing
+read_port_budgets
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -93,10 +94,13 @@ if {$level eq "struma_bev"} {
 # needed one. The top keeps 3 ps more, because sign-off's extraction reads its
 # clock nets about that much slower at FF than this one, which shows on the
 # paths from the partitions into the top (run 13).
+# A revision may keep setup margin here (ROUTE_SETUP_MARGIN, in ps) for
+# the derate that sign-off adds and this timing leaves out.
+set routed_setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 if {$level eq "struma_bev"} {
-  repair_on_routed_wires 0 9 $platform/rcx_patterns.rules 1
+  repair_on_routed_wires $routed_setup_margin 9 $platform/rcx_patterns.rules 1
 } else {
-  repair_on_routed_wires 0 6 $platform/rcx_patterns.rules
+  repair_on_routed_wires $routed_setup_margin 6 $platform/rcx_patterns.rules
 }
 
 # Fill the rows with every flavour, since a gap between two cells of one

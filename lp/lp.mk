@@ -14,6 +14,13 @@ LP_PATCHES := $(foreach patch,rtl unit,$(wildcard lp/$(patch).patch))
 LP_COPIED := rtl model tb tests
 LP_LINKED := Makefile tools flow constraints designs eco checks signoff lp
 LP_THREADS ?= $(LAYOUT_THREADS)
+
+# Port budgets and setup margin after the tree. The first lp grid met setup
+# by +0.6 ps in the flow and missed it by 13 ps in sign-off on its input
+# paths, because the flow had taken the budgets' reference register before
+# the stage had wires, 12 ps earlier than sign-off's (run 25). lp chooses it
+# on the wires, and keeps setup margin on the repair of extracted wires.
+LP_ROUTE_SETUP_MARGIN := 20
 LP_CPUS ?= $(LAYOUT_CPUS)
 
 # Patched copy of the sources
@@ -25,7 +32,7 @@ $(LP_ROOT)/.applied: $(LP_ROOT)/src.sha
 	@rm -rf $(addprefix $(LP_ROOT)/,$(LP_COPIED) $(LP_LINKED))
 	@mkdir -p $(LP_BUILD)
 	@$(foreach folder,$(LP_COPIED),cp -r $(FIX_SRC)/$(folder) $(LP_ROOT)/;)
-	@$(foreach item,$(LP_LINKED),ln -s $(abspath $(item)) $(LP_ROOT)/$(item);)
+	@$(foreach item,$(LP_LINKED),ln -sfn $(abspath $(item)) $(LP_ROOT)/$(item);)
 	@for patch in $(LP_PATCHES); do \
 		echo "lp: applying $$patch"; \
 		patch -d $(LP_ROOT) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
@@ -49,6 +56,7 @@ $(LP_PINS)/%.tcl: build/%/layout/1_floorplan.odb
 
 # Run targets of the lp folder, with the lp tree script and the lp views
 LP_MAKE = $(MAKE) --no-print-directory -C $(LP_ROOT) CLOCK_TREE_SCRIPT=clock_tree_lp PIN_PLACEMENT_DIR=$(abspath $(LP_PINS)) \
+	ROUTE_SETUP_MARGIN=$(LP_ROUTE_SETUP_MARGIN) PORT_BUDGETS_ON_WIRES=1 \
 	LAYOUT_THREADS=$(LP_THREADS) LAYOUT_CPUS=$(LP_CPUS) ECO_THREADS=$(LP_THREADS) ECO_CPUS=$(LP_CPUS) \
 	$(foreach level,bev_lane bev_grid struma_bev,ECO_PARASITICS_$(level)=$(abspath build/signoff/$(level)_lp/parasitics))
 
