@@ -54,8 +54,8 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 # RELEASE=1.2 signs off the lp and lp_eco revisions alone, which read
 # nothing of the earlier revisions but the base floorplans' pins.
 RELEASE ?= all
-SIGNOFF_BUILD_all := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images lp-layout
-SIGNOFF_BUILD_1.2 := lp-layout
+SIGNOFF_BUILD_all := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images lp-lane lp-grid
+SIGNOFF_BUILD_1.2 := lp-lane lp-grid
 SIGNOFF_BUILD ?= $(SIGNOFF_BUILD_$(RELEASE))
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3

@@ -88,12 +88,17 @@ eco-$(1): $(call eco_dir,$(1))/final.odb $(if $(filter $(ECO_PARTITIONS),$(1)),$
 
 endef
 
-# Routed views of a partition after the ECO, one session a corner
+# Routed views of a partition after the ECO, one session a corner. With
+# ECO_ABSTRACT_PARASITICS_<level> set to the ECO's sign-off parasitics, the
+# views are timed on that run's extraction (flow/abstract.tcl).
+eco_view_env = $(if $(ECO_ABSTRACT_PARASITICS_$(1)),ABSTRACT_PARASITICS=$(abspath $(ECO_ABSTRACT_PARASITICS_$(1))))
+
 define eco_views
 
 .PRECIOUS: $(call eco_dir,$(1))/routed/abstract.sha
 $(call eco_dir,$(1))/routed/abstract.sha: $(call eco_dir,$(1))/final.odb ECO_FORCE
-	$$(call eco_stamp,$$@.inputs,$$< $(call eco_sdc,$(1)) $(eco_scripts) flow/abstract.tcl)
+	$$(call eco_stamp,$$@.inputs,$$< $(call eco_sdc,$(1)) $(eco_scripts) flow/abstract.tcl \
+		$$(if $$(ECO_ABSTRACT_PARASITICS_$(1)),$$(foreach corner,$(ECO_CORNERS),$$(ECO_ABSTRACT_PARASITICS_$(1))/$$(corner).spef)))
 	@if [ ! -f $$@ ] || [ $$@.inputs -nt $$@ ]; then \
 		$(MAKE) --no-print-directory eco-views-$(1) && \
 		cat $(call eco_dir,$(1))/routed/$(1).lef $(foreach corner,$(ECO_CORNERS),$(call eco_dir,$(1))/routed/$(1)_$(corner).lib) \
@@ -103,9 +108,9 @@ $(call eco_dir,$(1))/routed/abstract.sha: $(call eco_dir,$(1))/final.odb ECO_FOR
 
 .PHONY: eco-views-$(1)
 eco-views-$(1):
-	$$(call eco_run,$(1),flow/abstract.tcl,abstract_SS,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=SS SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
-	$$(call eco_run,$(1),flow/abstract.tcl,abstract_FF,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=FF SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
-	$$(call eco_run,$(1),flow/abstract.tcl,abstract_TT,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=TT SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
+	$$(call eco_run,$(1),flow/abstract.tcl,abstract_SS,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=SS SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $$(call eco_view_env,$(1)))
+	$$(call eco_run,$(1),flow/abstract.tcl,abstract_FF,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=FF SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $$(call eco_view_env,$(1)))
+	$$(call eco_run,$(1),flow/abstract.tcl,abstract_TT,LAYOUT_DIR=$(abspath $(call eco_dir,$(1))) CORNER=TT SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $$(call eco_view_env,$(1)))
 
 endef
 

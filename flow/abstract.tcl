@@ -13,9 +13,23 @@ if {$stage eq "6_place"} {
   set_propagated_clock [all_clocks]
   set view_dir $layout_dir/routed
   file mkdir $view_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $view_dir/${level}_$corner.spef
+
+  # Take sign-off's extraction when ABSTRACT_PARASITICS names the
+  # parasitics folder of the partition's sign-off run. Sign-off's reads about
+  # 14% less wire capacitance than the flow's, and views on the flow's wires
+  # gave the top up to 7 ps more hold at the grid's inputs than flat timing
+  # on sign-off's wires (run 23). The run must have judged this layout.
+  if {[info exists ::env(ABSTRACT_PARASITICS)]} {
+    set signoff_dir $::env(ABSTRACT_PARASITICS)
+    exec python3 [file join [file dirname [file dirname [file normalize [info script]]]] eco base_match.py] \
+      $layout_dir/final.def [file dirname $signoff_dir]/report.json
+    file copy -force $signoff_dir/$corner.spef $view_dir/${level}_$corner.spef
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $view_dir/${level}_$corner.spef
+  }
   read_spef $view_dir/${level}_$corner.spef
+  read_port_budgets
 }
 
 # Write the timing view of the one corner loaded. The SDC was read without

@@ -154,9 +154,12 @@ build/%/layout/final.odb: build/%/layout/9_final.sha
 
 GDS_MERGE_EXE ?= klayout
 
-# Routed abstracts, one session a corner, in routed/ beside the placed ones
+# Routed abstracts, one session a corner, in routed/ beside the placed ones.
+# With ABSTRACT_PARASITICS_<level> set to a sign-off run's parasitics folder,
+# the views are timed on that run's extraction of the same layout.
 build/%/layout/routed/abstract.sha: build/%/layout/final.odb LAYOUT_FORCE
-	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/abstract.tcl)
+	$(call layout_stamp,$@.inputs,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/abstract.tcl \
+		$(if $(ABSTRACT_PARASITICS_$*),$(foreach corner,$(LAYOUT_CORNERS),$(ABSTRACT_PARASITICS_$*)/$(corner).spef)))
 	@if [ ! -f $@ ] || [ $@.inputs -nt $@ ]; then \
 		$(MAKE) --no-print-directory routed-views-$*; \
 		cat build/$*/layout/routed/$*.lef $(foreach corner,$(LAYOUT_CORNERS),build/$*/layout/routed/$*_$(corner).lib) | sha256sum > $@.new; \
@@ -164,9 +167,11 @@ build/%/layout/routed/abstract.sha: build/%/layout/final.odb LAYOUT_FORCE
 	fi
 
 routed-views-%: LAYOUT_FORCE
-	$(call run_layout,$*,abstract,CORNER=SS SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
-	$(call run_layout,$*,abstract,CORNER=FF SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
-	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final)
+	$(call run_layout,$*,abstract,CORNER=SS SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $(routed_view_env))
+	$(call run_layout,$*,abstract,CORNER=FF SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $(routed_view_env))
+	$(call run_layout,$*,abstract,CORNER=TT SDC_NO_DRIVERS=1 ABSTRACT_STAGE=final $(routed_view_env))
+
+routed_view_env = $(if $(ABSTRACT_PARASITICS_$*),ABSTRACT_PARASITICS=$(abspath $(ABSTRACT_PARASITICS_$*)))
 
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) final-$(level)) \
 	$(foreach level,$(LAYOUT_PARTITIONS),routed-abstract-$(level))

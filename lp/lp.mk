@@ -58,29 +58,35 @@ $(LP_PINS)/%.tcl: build/%/layout/1_floorplan.odb
 LP_MAKE = $(MAKE) --no-print-directory -C $(LP_ROOT) CLOCK_TREE_SCRIPT=clock_tree_lp PIN_PLACEMENT_DIR=$(abspath $(LP_PINS)) \
 	ROUTE_SETUP_MARGIN=$(LP_ROUTE_SETUP_MARGIN) PORT_BUDGETS_ON_WIRES=1 \
 	LAYOUT_THREADS=$(LP_THREADS) LAYOUT_CPUS=$(LP_CPUS) ECO_THREADS=$(LP_THREADS) ECO_CPUS=$(LP_CPUS) \
-	$(foreach level,bev_lane bev_grid struma_bev,ECO_PARASITICS_$(level)=$(abspath build/signoff/$(level)_lp/parasitics))
+	$(foreach level,bev_lane bev_grid struma_bev,ECO_PARASITICS_$(level)=$(abspath build/signoff/$(level)_lp/parasitics)) \
+	$(foreach level,bev_lane bev_grid,ABSTRACT_PARASITICS_$(level)=$(abspath build/signoff/$(level)_lp/parasitics) \
+		ECO_ABSTRACT_PARASITICS_$(level)=$(abspath build/signoff/$(level)_lp_eco/parasitics))
 
 .PHONY: lp-synth lp-lane lp-grid lp-top lp-layout lp-eco-lane lp-eco-grid lp-eco-top lp-eco
 lp-synth: lp-sources
 	$(LP_MAKE) synth
 
+# The partitions' routed views are timed on their sign-off runs' extraction
+# (run 23), so the top is laid out after the partitions' lp runs, and the
+# top's ECO after the partitions' lp_eco runs.
 lp-lane: lp-sources $(LP_PINS)/bev_lane.tcl
-	$(LP_MAKE) build/bev_lane/layout/final.odb build/bev_lane/layout/routed/abstract.sha
+	$(LP_MAKE) build/bev_lane/layout/final.odb
 
 lp-grid: lp-sources $(LP_PINS)/bev_grid.tcl
-	$(LP_MAKE) build/bev_grid/layout/final.odb build/bev_grid/layout/routed/abstract.sha
+	$(LP_MAKE) build/bev_grid/layout/final.odb
 
 lp-top: lp-lane lp-grid $(LP_PINS)/struma_bev.tcl
-	$(LP_MAKE) build/struma_bev/layout/final.odb
+	$(LP_MAKE) build/bev_lane/layout/routed/abstract.sha build/bev_grid/layout/routed/abstract.sha \
+		build/struma_bev/layout/final.odb
 
 lp-layout: lp-top
 
 # The ECO of each level repairs on the parasitics of that level's lp run
 lp-eco-lane: lp-lane
-	$(LP_MAKE) eco-bev_lane
+	$(LP_MAKE) build/bev_lane/eco/final.odb
 
 lp-eco-grid: lp-grid
-	$(LP_MAKE) eco-bev_grid
+	$(LP_MAKE) build/bev_grid/eco/final.odb
 
 lp-eco-top: lp-top lp-eco-lane lp-eco-grid
 	$(LP_MAKE) eco-struma_bev
