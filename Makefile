@@ -44,10 +44,11 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 
 # Full sign-off
 # The layout of every level is built first, partitions ahead of the top,
-# because the top needs their views and passed runs. Then the sign-off runs
-# of the six revisions go side by side, SIGNOFF_PARALLEL at a time, each
-# after the runs and ECO stages that it reads: a top after its partitions'
-# runs, an ECO after the run whose parasitics it repairs on. A failed run is
+# because the top needs their views and passed runs. The lp top waits for its
+# partitions' runs, whose extraction its views take (lp/README.rst). Then the
+# sign-off runs of the six revisions go side by side, SIGNOFF_PARALLEL at a
+# time, each after the runs and ECO stages that it reads: a top after its
+# partitions' runs, an ECO after the run whose parasitics it repairs on. A failed run is
 # listed and its dependents still run, so every level is judged, and the
 # target fails at the end. The project's checks follow, side by side too.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
