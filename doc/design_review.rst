@@ -2,9 +2,9 @@ Struma-BEV design review
 ========================
 
 The plan was reviewed against the requirements before design work began, and
-again when later work changed the architecture (DR-11 to DR-14) and for the
-release 1.1 change of DROPPED (DR-15 to DR-18). Each finding
-below was shown with a concrete failing case. The fixes are part of the
+again when later work changed the architecture (DR-11 to DR-14), for the
+release 1.1 change of DROPPED (DR-15 to DR-18) and for the release 1.2 power
+recovery (DR-19 to DR-21). Each finding below was shown with a concrete failing case. The fixes are part of the
 Struma-BEV specification, and the last column names the test or run in this
 repository that covers each one.
 
@@ -203,6 +203,45 @@ repository that covers each one.
      - CI applies the ``eco/fix`` patches to a copy and runs the fix
        revisions' lock, design and bench checks.
      - CI (``make test``)
+   * - DR-19
+     - high
+     - Driven straight by its port's ICGx1, each macro clock pin (25 fF, about
+       50 register clock pins) breaks the 100 ps clock-pin target at SS and
+       sign-off's 60 ps clock slew at TT, and the frozen tree keeps the ECO
+       from repairing it. A buffer that the tree builder adds under the gate
+       clocks the macro a stage later, which costs hold at about 1,280
+       register-file inputs that need 50 ps each. The release 1.0 tree
+       script also stops on a macro behind a gate.
+     - The lp revision has its own copy of the tree script. Each port's gate
+       is hung on the net that fed the macro's buffer in release 1.0, and the
+       macro keeps that BUFx8 between its gate and its pin. The gate's enable
+       is timed at the gate's own clock pin.
+     - ``make lp-clock-report`` before routing (slew of every macro clock pin
+       at SS, FF and TT, arrival against the registers that it times
+       against), sign-off clocks and slack of ``bev_lane_lp`` and
+       ``bev_grid_lp``, the clock-pin figures of ``checks/figures``
+   * - DR-20
+     - medium
+     - The plan gave about 110 mW to idle macro ports, which is all of the
+       macros' Liberty power, leakage and access cycles included. In a steady
+       tile the grid's ports are used on 39% of their pin-cycles and each
+       sweep buffer on 79% of its cycles, so about 57 mW is idle.
+     - The figure was restated from the access counts, with an expected
+       80 mW in the grid and 149 mW at the top after gating. The goals of
+       105 and 165 mW stand.
+     - power by component of release 1.1 and of lp per level, and the energy
+       of a tile, from the sign-off power figures (``checks/power``)
+   * - DR-21
+     - medium-high
+     - Size or Vt recovery held only to lp's 140 ps transition and 5 ps hold
+       would leave nets between 100 and 140 ps and grid paths near zero setup,
+       each costing lp_eco a change within its 3% and its 100 ps limit. A Vt
+       swap gains mostly leakage, which is small at TT.
+     - Any recovery after the tree runs against lp_eco's limits (95 ps signal
+       slew, hold with 10 ps) with a setup floor on the paths it changes, and
+       no Vt is swapped.
+     - cells changed by lp_eco (at most 3%) and SIGNOFF PASS of the three
+       lp_eco levels
 
 The following were recomputed and found sound: the beat and word layout, the
 rotation arithmetic and cell index, one level of forwarding for two and three
