@@ -15,6 +15,7 @@ include tools/tools.mk
 -include eco/fix.mk
 -include lp/lp.mk
 include checks/checks.mk
+include checks/power/power.mk
 
 .PHONY: all synth equivalence early signoff test lock
 
