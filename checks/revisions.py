@@ -9,34 +9,50 @@ TOP = "struma_bev"
 PARTITIONS = ["bev_lane", "bev_grid"]
 LEVELS = PARTITIONS + [TOP]
 
-# Database folder of each level under BUILD/LEVEL. A level that a revision
-# takes unchanged from another revision names that revision's folder.
-FOLDERS = {
-    "base": {"bev_lane": "layout", "bev_grid": "layout", TOP: "layout"},
-    "eco": {"bev_lane": "eco", "bev_grid": "eco", TOP: "eco"},
-    "fix": {"bev_lane": "fix", "bev_grid": "layout", TOP: "fix"},
+# Revision whose database each level of a revision is. A level that a
+# revision takes unchanged from another revision names that revision.
+LEVEL_REVISIONS = {
+    "base": dict.fromkeys(LEVELS, "base"),
+    "eco": dict.fromkeys(LEVELS, "eco"),
+    "fix": {"bev_lane": "fix", "bev_grid": "base", TOP: "fix"},
     "fix_eco": {"bev_lane": "fix_eco", "bev_grid": "eco", TOP: "fix_eco"},
+    "lp": dict.fromkeys(LEVELS, "lp"),
+    "lp_eco": dict.fromkeys(LEVELS, "lp_eco"),
 }
-REVISIONS = list(FOLDERS)
-SDC_DIRS = {"base": "constraints", "eco": "eco", "fix": "constraints", "fix_eco": "eco"}
+REVISIONS = list(LEVEL_REVISIONS)
+
+# Folder of a revision's own databases under BUILD/LEVEL, and the project
+# folder under BUILD whose build holds them. The lp revisions are laid out in
+# a project folder of their own, so their levels sit under BUILD/lp/build.
+OWN_FOLDERS = {"base": "layout", "eco": "eco", "fix": "fix", "fix_eco": "fix_eco", "lp": "layout", "lp_eco": "eco"}
+ROOTS = {"lp": os.path.join("lp", "build"), "lp_eco": os.path.join("lp", "build")}
+FOLDERS = {revision: {level: OWN_FOLDERS[owner] for level, owner in owners.items()}
+           for revision, owners in LEVEL_REVISIONS.items()}
+SDC_DIRS = {"base": "constraints", "eco": "eco", "fix": "constraints", "fix_eco": "eco", "lp": "constraints",
+            "lp_eco": "eco"}
 
 # Revision that each ECO starts from, and its limit on cells added, resized
 # or moved, as a share of the start's cells
-STARTS = {"eco": ("base", 3.0), "fix": ("base", 0.5), "fix_eco": ("fix", 3.0)}
+STARTS = {"eco": ("base", 3.0), "fix": ("base", 0.5), "fix_eco": ("fix", 3.0), "lp_eco": ("lp", 3.0)}
+
+# Revisions in which every macro clock pin has a clock gate of its own
+GATED_MACRO_CLOCKS = {"lp", "lp_eco"}
 
 
-def folder_revision(folder):
-    return "base" if folder == "layout" else folder
+def project_build(build, revision):
+    """Build folder of the project that laid out a revision: synthesis and placement are there"""
+    return os.path.join(build, ROOTS[revision]) if revision in ROOTS else build
 
 
 def database(build, revision, level):
-    return os.path.join(build, level, FOLDERS[revision][level])
+    owner = LEVEL_REVISIONS[revision][level]
+    return os.path.join(project_build(build, owner), level, OWN_FOLDERS[owner])
 
 
 def run(revision, level):
     """Name of the sign-off run of a level's database"""
-    folder = FOLDERS[revision][level]
-    return level if folder == "layout" else f"{level}_{folder}"
+    owner = LEVEL_REVISIONS[revision][level]
+    return level if owner == "base" else f"{level}_{owner}"
 
 
 def start(revision, level):
@@ -44,24 +60,33 @@ def start(revision, level):
     # The fix top is a copy of the base top's files, with no ECO of its own
     if revision == "fix" and level == TOP:
         return None
-    own = folder_revision(FOLDERS[revision][level])
-    return STARTS.get(own)
+    return STARTS.get(LEVEL_REVISIONS[revision][level])
 
 
 def main():
     parser = argparse.ArgumentParser(description="Print where a revision keeps a level's files.")
     parser.add_argument("revision", choices=REVISIONS)
-    parser.add_argument("item", choices=["database", "run", "sdc"])
+    parser.add_argument("item", choices=["database", "run", "sdc", "start", "build", "gated-macro-clocks"])
     parser.add_argument("level", nargs="?", choices=LEVELS)
     parser.add_argument("--build-dir", default="build")
     arguments = parser.parse_args()
     if arguments.item == "sdc":
         print(SDC_DIRS[arguments.revision])
         return 0
+    if arguments.item == "build":
+        print(project_build(arguments.build_dir, arguments.revision))
+        return 0
+    if arguments.item == "gated-macro-clocks":
+        print("yes" if arguments.revision in GATED_MACRO_CLOCKS else "no")
+        return 0
     if arguments.level is None:
         parser.error(f"{arguments.item} needs a level")
     if arguments.item == "database":
         print(database(arguments.build_dir, arguments.revision, arguments.level))
+    elif arguments.item == "start":
+        found = start(arguments.revision, arguments.level)
+        if found is not None:
+            print(f"{found[0]} {found[1]:g}")
     else:
         print(run(arguments.revision, arguments.level))
     return 0

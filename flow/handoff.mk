@@ -3,7 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ECO_ROOT ?= build
 HANDOFF_ECO_SIGNOFF ?= signoff
-HANDOFF_REVISIONS := base eco fix fix_eco
+HANDOFF_REVISIONS := base eco fix fix_eco lp lp_eco
 HANDOFF_LEVELS := bev_lane bev_grid struma_bev
 HANDOFF_PARTITIONS := bev_lane bev_grid
 HANDOFF_CORNERS := SS TT FF
@@ -23,6 +23,16 @@ handoff_signoff_fix = $(if $(filter bev_grid,$(1)),signoff/bev_grid.toml,signoff
 handoff_signoff_fix_eco = $(if $(filter bev_grid,$(1)),$(HANDOFF_ECO_SIGNOFF)/bev_grid_eco.toml,$(HANDOFF_ECO_SIGNOFF)/$(1)_fix_eco.toml)
 handoff_partition = $(filter $(1),$(HANDOFF_PARTITIONS))
 
+# Release 1.2 lays out every level again in a project folder of its own,
+# whose build the checks' list of revisions names. HANDOFF_LP_BUILD is the
+# build that holds that folder.
+HANDOFF_LP_BUILD ?= build
+handoff_final_lp = $(shell python3 checks/revisions.py lp database $(1) --build-dir $(HANDOFF_LP_BUILD))
+handoff_final_lp_eco = $(shell python3 checks/revisions.py lp_eco database $(1) --build-dir $(HANDOFF_LP_BUILD))
+handoff_signoff_lp = signoff/$(1)_lp.toml
+handoff_signoff_lp_eco = signoff/$(1)_lp_eco.toml
+handoff_build = $(if $(filter lp lp_eco,$(1)),$(shell python3 checks/revisions.py $(1) build --build-dir $(HANDOFF_LP_BUILD)),build)
+
 # Files of one level's hand-off folder
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
@@ -34,7 +44,7 @@ handoff_inputs = $(call handoff_final_$(1),$(2))/final.odb $(call handoff_final_
 		$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$(1)/work/$(partition)/views.sha)) \
 	$(wildcard constraints/*.sdc) flow/handoff.tcl flow/handoff_modes.py flow/kit.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
 
-.PHONY: hand-off hand-off-base hand-off-eco hand-off-fix hand-off-fix_eco hand-off-fault HANDOFF_FORCE
+.PHONY: hand-off $(addprefix hand-off-,$(HANDOFF_REVISIONS)) hand-off-fault HANDOFF_FORCE
 HANDOFF_FORCE:
 
 hand-off: $(foreach revision,$(HANDOFF_REVISIONS),hand-off-$(revision))
@@ -90,9 +100,26 @@ $(HANDOFF_DIR)/fix_eco/work/bev_grid/inputs.sha: $(call handoff_layout,$(HANDOFF
 $(HANDOFF_DIR)/fix_eco/work/struma_bev/inputs.sha: $(call handoff_layout,$(HANDOFF_ECO_ROOT)/struma_bev/fix_eco/final.odb) \
 	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/fix_eco/work/$(partition)/views.sha)
 
+# The lp revisions take their databases and views from the lp folder's
+# build, made there by lp/lp.mk
+$(HANDOFF_DIR)/lp/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,lp,$*,$@)
+
+$(HANDOFF_DIR)/lp_eco/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,lp_eco,$*,$@)
+
+$(HANDOFF_DIR)/lp/work/bev_lane/inputs.sha: $(call handoff_layout,lp-lane)
+$(HANDOFF_DIR)/lp/work/bev_grid/inputs.sha: $(call handoff_layout,lp-grid)
+$(HANDOFF_DIR)/lp/work/struma_bev/inputs.sha: $(call handoff_layout,lp-top) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/lp/work/$(partition)/views.sha)
+$(HANDOFF_DIR)/lp_eco/work/bev_lane/inputs.sha: $(call handoff_layout,lp-eco-lane)
+$(HANDOFF_DIR)/lp_eco/work/bev_grid/inputs.sha: $(call handoff_layout,lp-eco-grid)
+$(HANDOFF_DIR)/lp_eco/work/struma_bev/inputs.sha: $(call handoff_layout,lp-eco-top) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/lp_eco/work/$(partition)/views.sha)
+
 # Run one hand-off session: revision, level, step, extra environment
 define handoff_session
-	@cd $(HANDOFF_DIR)/$(1)/work/$(2) && env LEVEL=$(2) BUILD_DIR=$(abspath build) LAYOUT_DIR=$(abspath $(call handoff_final_$(1),$(2))) \
+	@cd $(HANDOFF_DIR)/$(1)/work/$(2) && env LEVEL=$(2) BUILD_DIR=$(abspath $(call handoff_build,$(1))) LAYOUT_DIR=$(abspath $(call handoff_final_$(1),$(2))) \
 		HANDOFF_REVISION=$(1) HANDOFF_OUT=$(abspath $(HANDOFF_DIR)/$(1)/$(2)) HANDOFF_STEP=$(3) \
 		HANDOFF_ODB=$(abspath $(call handoff_final_$(1),$(2))/final.odb) HANDOFF_MODES=$(abspath $(HANDOFF_DIR)/$(1)/work/$(2)/modes.tcl) \
 		THREADS=$(LAYOUT_THREADS) $(4) \

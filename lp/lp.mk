@@ -95,22 +95,12 @@ lp-eco: lp-eco-top
 
 # Equivalence of each lp netlist with the lp RTL, and the floorplan check of
 # each lp placement
-.PHONY: equivalence-lp floorplan-check-lp check-lp-grid
+.PHONY: equivalence-lp floorplan-check-lp
 equivalence-lp: lp-sources
 	$(LP_MAKE) equivalence
 
 floorplan-check-lp: lp-sources
 	$(LP_MAKE) floorplan-check
-
-# Supply nets of each lp_eco level against its lp start
-check-lp-grid:
-	@failed=""; \
-	for level in bev_lane bev_grid struma_bev; do \
-		echo "check-lp-grid: $$level"; \
-		python3 checks/eco_grid/compare_grid.py $(LP_BUILD)/$$level/layout/final.def $(LP_BUILD)/$$level/eco/final.def \
-			|| failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "check-lp-grid: failed:$$failed"; exit 1; fi
 
 # Macro clock pins of the lp tree before routing: gate, buffer, slew and
 # clock arrival against the registers beside each pin, at every corner. The

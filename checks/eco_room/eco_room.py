@@ -11,8 +11,11 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "eco_session.tcl")
-TOP = "struma_bev"
-PARTITIONS = ["bev_lane", "bev_grid"]
+sys.path.insert(0, os.path.dirname(HERE))
+import revisions  # noqa: E402
+
+TOP = revisions.TOP
+PARTITIONS = revisions.PARTITIONS
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 VIEW_CORNERS = {"SS": "SS", "FF": "FF"}
@@ -28,15 +31,16 @@ def say(text):
 
 def level_inputs(root, views, level, mode, corner):
     """Return the netlist, parasitics, constraints and partition views of one session"""
+    run = revisions.run(arguments.revision, level)
     inputs = {
-        "netlist": os.path.join(root, level, "layout", "final.v"),
-        "spef": os.path.join(root, level, "parasitics", f"{corner}.spef"),
+        "netlist": os.path.join(root, run, "layout", "final.v"),
+        "spef": os.path.join(root, run, "parasitics", f"{corner}.spef"),
         "sdc": os.path.abspath(os.path.join(arguments.sdc_dir, f"{level}_{mode}.sdc")),
         "views": [],
     }
     if level == TOP:
-        inputs["views"] = [os.path.join(views, partition, "layout", "routed", f"{partition}_{VIEW_CORNERS[corner]}.lib")
-                           for partition in PARTITIONS]
+        inputs["views"] = [os.path.join(revisions.database(views, arguments.revision, partition), "routed",
+                                        f"{partition}_{VIEW_CORNERS[corner]}.lib") for partition in PARTITIONS]
     missing = [path for path in [inputs["netlist"], inputs["spef"], inputs["sdc"]] + inputs["views"]
                if not os.path.isfile(path)]
     if missing:
@@ -155,8 +159,10 @@ def main():
     global arguments
     parser = argparse.ArgumentParser(description="Measure per level what the ECO revision must change.")
     parser.add_argument("--signoff-dir", default="build/signoff",
-                        help="sign-off output root, with LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
-    parser.add_argument("--views-dir", default="build", help="root of the partitions' routed Liberty views")
+                        help="sign-off output root, with RUN/layout/final.v and RUN/parasitics/CORNER.spef")
+    parser.add_argument("--views-dir", default="build", help="build root of the partitions' routed Liberty views")
+    parser.add_argument("--revision", choices=revisions.REVISIONS, default="base",
+                        help="the routed revision that the ECO would start from: picks its runs and views")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--levels", nargs="+", default=PARTITIONS + [TOP])
     parser.add_argument("--slew-limit", type=float, default=100.0, help="the ECO's max transition, ps")

@@ -181,6 +181,14 @@ foreach end [find_timing_paths -path_delay min -slack_max $limit_hold -group_pat
 progress "$near endpoints within $limit_hold ps of hold"
 
 # Slew at every pin, clock and signal apart
+# A port is a clock where a clock is defined on it, since the timer's own
+# test takes pins only.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
 set pins 0
 set slow_nets {}
 set slow_clocks 0
@@ -197,16 +205,23 @@ foreach pin [concat [get_pins -hierarchical *] [get_ports *]] {
     continue
   }
   set name [get_full_name $pin]
-  if {[sta::is_clock $pin]} {
+  set is_port [llength [get_ports -quiet $name]]
+  if {$is_port ? [dict exists $clock_ports $name] : [sta::is_clock $pin]} {
     record clock_pin $name $slew
     incr slow_clocks
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  set net [expr {$is_port ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$net eq "" || $net eq "NULL"} {
     set net [get_nets -quiet $name]
   }
-  if {$net eq ""} {
+
+  # Skip an output left unconnected, such as an adder's unused carry, which
+  # drives no net for the ECO to repair
+  if {($net eq "" || $net eq "NULL") && !$is_port && [get_property $pin direction] eq "output"} {
+    continue
+  }
+  if {$net eq "" || $net eq "NULL"} {
     stop "no net at $name"
   }
   set net_name [get_full_name $net]

@@ -12,8 +12,10 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "flat_timing"))
+sys.path.insert(0, os.path.join(HERE, "..", "scan_shift"))
 import flat_timing  # noqa: E402
 import revisions  # noqa: E402
+import scan_shift  # noqa: E402
 
 TOP = revisions.TOP
 PARTITIONS = revisions.PARTITIONS
@@ -43,6 +45,11 @@ ADDED_KINDS = [
     ("hold buffers", re.compile(r"^hold[0-9]+$")),
 ]
 BREAKDOWN = ["synthesized"] + [kind for kind, _pattern in ADDED_KINDS] + ["tie cells", "other"]
+
+# Macro clock pins, each behind a gate and a buffer of its own where the
+# revision gates them
+MACRO_NAMES = {"fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"}
+MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
 
 
 class CheckError(Exception):
@@ -136,7 +143,55 @@ def synthesized_names(netlist):
     return names
 
 
-def breakdown(def_path, netlist, masters):
+def macro_clocks(netlist, level):
+    """Trace each macro clock pin of a level's netlist back through buffers: [(macro, pin, gate or None, buffers)]"""
+    if not os.path.isfile(netlist):
+        raise CheckError(f"missing input: {netlist}")
+    modules = {}
+    try:
+        scan_shift.parse_verilog(netlist, modules)
+    except scan_shift.CheckError as error:
+        raise CheckError(str(error))
+    if level not in modules:
+        raise CheckError(f"no module {level} in {netlist}")
+    module = modules[level]
+    nets = scan_shift.Nets()
+    for left, right in module.aliases:
+        nets.join(left, right)
+
+    # Index the drivers of buffer and gate outputs
+    drivers = {}
+    connections = {}
+    for cell_type, instance, pins in module.instances:
+        connections[instance] = pins
+        for pin in ("Y", "GCLK"):
+            if len(pins.get(pin, [])) == 1:
+                drivers[nets.find(pins[pin][0])] = (cell_type, instance)
+
+    found = []
+    for cell_type, instance, pins in module.instances:
+        if cell_type not in MACRO_NAMES:
+            continue
+        for pin in sorted(MACRO_CLOCK_PINS & set(pins)):
+            if len(pins[pin]) != 1:
+                raise CheckError(f"{netlist}: {instance}/{pin} is not one net")
+            net = nets.find(pins[pin][0])
+            gate = None
+            buffers = []
+            while net in drivers and len(buffers) < 32:
+                driver_type, driver = drivers[net]
+                if driver_type.startswith("ICG"):
+                    gate = driver
+                    break
+                if not driver_type.startswith("BUF") or len(connections[driver].get("A", [])) != 1:
+                    break
+                buffers.append(driver)
+                net = nets.find(connections[driver]["A"][0])
+            found.append((instance, pin, gate, buffers))
+    return found
+
+
+def breakdown(def_path, netlist, masters, clock_gates=()):
     """Count the placed cells of one level by where they come from, with taps, fill and blocks apart"""
     synthesized = synthesized_names(netlist)
     counts = dict.fromkeys(BREAKDOWN + ["taps", "fill", "blocks"], 0)
@@ -154,6 +209,8 @@ def breakdown(def_path, netlist, masters):
             group = "taps"
         elif kind.startswith("CORE_TIE"):
             group = "tie cells"
+        elif name in clock_gates:
+            group = "clock tree"
         elif name in synthesized:
             group = "synthesized"
         else:
@@ -228,7 +285,7 @@ def sourced_file(path, source):
     raise CheckError(f"unparsed source line in {path}: {source.strip()}")
 
 
-def eco_changes(signoff_dir, revision, level, start_def):
+def eco_changes(signoff_dir, revision, level, start_def, own_def):
     """Cells that the ECO added, resized and moved, from the frozen figures of its sign-off run"""
     report = os.path.join(signoff_dir, revisions.run(revision, level), "report.json")
     if not os.path.isfile(report):
@@ -238,6 +295,8 @@ def eco_changes(signoff_dir, revision, level, start_def):
     figures = content.get("figures", {})
     if start_def not in content.get("inputs", {}):
         raise CheckError(f"{report} does not name {start_def} among its inputs, so its ECO started elsewhere")
+    if own_def == start_def or own_def not in content.get("inputs", {}):
+        raise CheckError(f"{report} does not name {own_def} among its inputs, so it judged another database")
     names = ["cells_added", "cells_resized", "cells_moved", "cells_removed", "placed_cells"]
     missing = [name for name in names if not isinstance(figures.get(name), (int, float))]
     if missing:
@@ -290,11 +349,14 @@ def main():
     revision = arguments.revision
     eco = revision != "base"
     hold_eco = revisions.SDC_DIRS[revision] == "eco"
+    gated = revision in revisions.GATED_MACRO_CLOCKS
     if eco and arguments.stage == "placed":
         parser.error("an ECO revision is judged on its final databases")
     if arguments.sdc_dir is None:
         arguments.sdc_dir = revisions.SDC_DIRS[revision]
     say(f"revision {revision}: " + ", ".join(f"{level} {revisions.FOLDERS[revision][level]}" for level in LEVELS))
+    if revision in revisions.ROOTS:
+        say(f"revision {revision}: laid out under {revisions.project_build(arguments.build_dir, revision)}")
 
     failures = []
     notes = []
@@ -325,7 +387,8 @@ def main():
                                                               arguments.timeout, lefs)
                 # Utilization is defined at placement, which no ECO redoes
                 if arguments.stage == "final" and level in PARTITIONS:
-                    path = os.path.join(arguments.build_dir, level, "layout", "6_place.def")
+                    path = os.path.join(revisions.project_build(arguments.build_dir, revision), level, "layout",
+                                        "6_place.def")
                     tasks[(level, "placed")] = pool.submit(layout_session, arguments.out, level, path, "placed",
                                                            arguments.hold_pattern, arguments.timeout, [])
             for (level, tag), future in tasks.items():
@@ -333,11 +396,20 @@ def main():
         if arguments.stage == "placed":
             placed_layouts = layouts
 
-        # Placed cells by where they come from
+        # Trace the macro clock pins of a revision that gates them
+        gating = {}
+        if gated:
+            for level in PARTITIONS:
+                netlist = os.path.join(revisions.database(arguments.build_dir, revision, level), "final.v")
+                say(f"{level}: tracing the macro clock pins in {netlist}")
+                gating[level] = macro_clocks(netlist, level)
+
+        # Placed cells by where they come from, the macros' clock gates with the tree
         breakdowns = {}
         for level in LEVELS:
-            netlist = os.path.join(arguments.build_dir, level, "synth", "synth.v")
-            breakdowns[level] = breakdown(stage_defs[level], netlist, layouts[level]["masters"])
+            netlist = os.path.join(revisions.project_build(arguments.build_dir, revision), level, "synth", "synth.v")
+            gates = {gate for _macro, _pin, gate, _buffers in gating.get(level, []) if gate}
+            breakdowns[level] = breakdown(stage_defs[level], netlist, layouts[level]["masters"], gates)
     except CheckError as error:
         say(str(error))
         print("FAIL figures")
@@ -413,6 +485,28 @@ def main():
             notes.append(f"{level}: {counts['other']} placed cells of no known origin, for example {', '.join(others)}")
     figures_out["placed_cells_overall"] = totals
 
+    # Each macro clock pin behind a gate and a buffer of its own
+    for level, pins in sorted(gating.items()):
+        users = {}
+        for _macro, _pin, gate, _buffers in pins:
+            if gate:
+                users[gate] = users.get(gate, 0) + 1
+        own = [(macro, pin, gate, buffers) for macro, pin, gate, buffers in pins
+               if gate and users[gate] == 1 and buffers]
+        figures_out["levels"][level]["macro_clock_pins"] = {"pins": len(pins), "own_gate_and_buffer": len(own)}
+        buffer_count = sum(len(buffers) for _macro, _pin, _gate, buffers in own)
+        judge(level, "macro clock pins, own gate and buffer", f"{len(own)} of {len(pins)} ({buffer_count} buffers)",
+              "every pin", bool(pins) and len(own) == len(pins))
+        for macro, pin, gate, buffers in pins:
+            if (macro, pin, gate, buffers) in own:
+                continue
+            if gate is None:
+                say(f"{level}: {macro}/{pin} has no clock gate, traced through {len(buffers)} buffers")
+            elif users[gate] > 1:
+                say(f"{level}: {macro}/{pin} shares {gate} with {users[gate] - 1} other pins")
+            else:
+                say(f"{level}: {macro}/{pin} has no buffer between {gate} and the pin")
+
     # Hold buffers
     for level in LEVELS:
         _count, area, _slvt = cell_counts(layouts[level])
@@ -436,10 +530,11 @@ def main():
         if revisions.start(revision, level) is None:
             continue
         start_revision, limit = revisions.start(revision, level)
-        start_def = os.path.join("build", level, revisions.FOLDERS[start_revision][level], "final.def")
+        start_def = os.path.join(revisions.database("build", start_revision, level), "final.def")
+        own_def = os.path.join(revisions.database("build", revision, level), "final.def")
         target = f"at most {limit:g} of {start_revision}"
         try:
-            counts, report = eco_changes(arguments.signoff_dir, revision, level, start_def)
+            counts, report = eco_changes(arguments.signoff_dir, revision, level, start_def, own_def)
         except (CheckError, OSError, ValueError) as error:
             judge(level, "cells added, resized or moved (%)", "cannot be read", target, False)
             say(str(error))
@@ -530,6 +625,30 @@ def main():
                                                                            "pins": len(slews)}
         instances = {instance: partition for instance, partition in
                      flat_timing.partition_instances(flat_timing.level_inputs(root, source, revision)[TOP])}
+
+        # Every pin from each macro's gate to the macro, in every partition instance
+        if gating:
+            measured = dict(slews)
+            required = []
+            for instance, partition in sorted(instances.items()):
+                for macro, pin, gate, buffers in gating.get(partition, []):
+                    required.append((f"{instance}/{macro}/{pin}", True))
+                    if gate:
+                        required += [(f"{instance}/{gate}/{name}", False) for name in ("CLK", "GCLK")]
+                    required += [(f"{instance}/{buffer}/{name}", False) for buffer in buffers for name in ("A", "Y")]
+            missing = [name for name, _is_macro in required if name not in measured]
+            macro_slews = [measured[name] for name, is_macro in required if is_macro and name in measured]
+            figures_out.setdefault("macro_clock_slew_ps", {})[f"{mode}_{corner}"] = {
+                "pins": len(required), "measured": len(required) - len(missing),
+                "worst_macro_pin": round(max(macro_slews), 2) if macro_slews else None}
+            judge("all", f"macro clock pins measured {mode} {corner}", f"{len(required) - len(missing)} of {len(required)}",
+                  "every gate, buffer and macro pin", bool(required) and not missing)
+            if macro_slews:
+                rows.append(("all", f"macro clock pin slew {mode} {corner} (ps)", f"{max(macro_slews):.1f}",
+                             f"at {len(macro_slews)} macro pins", "note"))
+            for name in missing[:10]:
+                say(f"clock pin {name} of a macro's clock was not measured ({mode} {corner})")
+
         try:
             limits = {level: clock_path_limits(arguments.sdc_dir, level, mode) for level in LEVELS}
         except CheckError as error:

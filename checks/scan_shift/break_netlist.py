@@ -12,10 +12,15 @@ FAULTS = {
     "close-gate": re.compile(r"(ICG\w+\s+[^;]*?\.SE\()([^)]*)(\))", re.S),
 }
 
-if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
-    sys.exit(f"usage: break_netlist.py {'|'.join(FAULTS)} < NETLIST > BROKEN")
+if len(sys.argv) not in (2, 3) or sys.argv[1] not in FAULTS or (len(sys.argv) == 3 and sys.argv[1] != "close-gate"):
+    sys.exit(f"usage: break_netlist.py {'|'.join(FAULTS)} [GATE] < NETLIST > BROKEN")
+pattern = FAULTS[sys.argv[1]]
+
+# Close the named gate instead, such as a macro's, which no chain passes through
+if len(sys.argv) == 3:
+    pattern = re.compile(r"(ICG\w+\s+\\?" + re.escape(sys.argv[2]) + r"\s[^;]*?\.SE\()([^)]*)(\))", re.S)
 text = sys.stdin.read()
-broken, count = FAULTS[sys.argv[1]].subn(r"\g<1>1'b0\g<3>", text, count=1)
+broken, count = pattern.subn(r"\g<1>1'b0\g<3>", text, count=1)
 if count != 1:
-    sys.exit(f"break_netlist.py: nothing to break for {sys.argv[1]}")
+    sys.exit(f"break_netlist.py: nothing to break for {' '.join(sys.argv[1:])}")
 sys.stdout.write(broken)

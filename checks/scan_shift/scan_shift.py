@@ -518,6 +518,55 @@ def trace_module(module, kinds, summaries, scan_in, scan_out):
     return chains
 
 
+# Clock gates in shift
+
+def closed_gates(module, kinds, modules, scan_enable):
+    """Check that the scan enable port drives, through buffers alone, the SE pin of every clock gate and the
+    scan enable of every partition; return the count checked and the faults"""
+    nets = Nets()
+    for left, right in module.aliases:
+        nets.join(left, right)
+    if scan_enable not in module.ports:
+        return 0, [f"{module.name}: no {scan_enable} port"]
+    port = nets.find((scan_enable, None))
+
+    # Index each buffer's input by its output net
+    buffered = {}
+    for cell_type, instance, pins in module.instances:
+        kind = kinds.get(cell_type)
+        if kind is None or kind.buffer is None:
+            continue
+        pin_in, pin_out, inverts = kind.buffer
+        if len(pins.get(pin_in, [])) == 1 and len(pins.get(pin_out, [])) == 1:
+            buffered[nets.find(pins[pin_out][0])] = (nets.find(pins[pin_in][0]), inverts)
+
+    checked = 0
+    faults = []
+    for cell_type, instance, pins in module.instances:
+        if cell_type.startswith("ICG"):
+            pin = "SE"
+        elif cell_type in modules:
+            pin = scan_enable
+        else:
+            continue
+        checked += 1
+        if len(pins.get(pin, [])) != 1:
+            faults.append(f"{module.name}: {instance}.{pin} is not connected")
+            continue
+        net = nets.find(pins[pin][0])
+        parity = 0
+        steps = 0
+        while net != port and net in buffered and steps < 256:
+            net, inverts = buffered[net]
+            parity ^= inverts
+            steps += 1
+        if net != port:
+            faults.append(f"{module.name}: {instance}.{pin} is not driven by {scan_enable}, so it may stay closed in shift")
+        elif parity:
+            faults.append(f"{module.name}: {instance}.{pin} takes {scan_enable} inverted")
+    return checked, faults
+
+
 # Testbench
 
 def write_testbench(path, module, chains, clocks, scan_in, scan_out, scan_enable, margin):
@@ -647,6 +696,8 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--margin", type=int, default=256, help="cycles compared beyond the longest chain")
+    parser.add_argument("--gates-open-in-shift", action="store_true",
+                        help="fail unless the scan enable drives every clock gate's SE, the macros' gates included")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
@@ -699,6 +750,14 @@ def main():
 
         module, chains = summaries[arguments.top]
         failures = []
+
+        # Open every clock gate in shift, also those of the macros, which no chain passes through
+        if arguments.gates_open_in_shift:
+            for name in reversed(order):
+                checked, faults = closed_gates(modules[name], kinds, modules, arguments.scan_enable)
+                failures += faults
+                say(f"{name}: {checked - len(faults)} of {checked} clock gates and partitions take "
+                    f"{arguments.scan_enable} through buffers")
         if arguments.chains is not None and len(chains) != arguments.chains:
             failures.append(f"{len(chains)} chains, not {arguments.chains}")
         print(f"{'chain':>12}  {'scan_out':>12}  {'flops':>6}  {'inverts':>7}  through")
