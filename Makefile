@@ -16,6 +16,7 @@ include tools/tools.mk
 -include lp/lp.mk
 include checks/checks.mk
 include checks/power/power.mk
+include checks/flat_timing/flat.mk
 
 .PHONY: all synth equivalence early signoff test lock
 
@@ -67,7 +68,7 @@ SIGNOFF_RUNS_1.2 := bev_lane_lp bev_grid_lp struma_bev_lp bev_lane_lp_eco bev_gr
 SIGNOFF_RUNS_all := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
 	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco $(SIGNOFF_RUNS_1.2)
 SIGNOFF_RUNS := $(SIGNOFF_RUNS_$(RELEASE))
-PROJECT_CHECKS_1.2 := equivalence-lp floorplan-check-lp checks-lp checks-lp_eco check-eco-room-lp check-lp-grid check-lp \
+PROJECT_CHECKS_1.2 := equivalence-lp floorplan-check-lp checks-lp checks-lp_eco check-eco-room-lp check-eco-grid-lp_eco check-lp \
 	check-power-breakdown-lp
 PROJECT_CHECKS_all := equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
 	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix $(PROJECT_CHECKS_1.2)

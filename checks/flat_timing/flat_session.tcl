@@ -79,8 +79,11 @@ foreach {instance partition} $::env(FLAT_INSTANCES) {
   }
 }
 
-# Read parasitics, the top's last, because the SDC's loads on the top's ports
-# are timed wrongly until the top's parasitics are read after them
+# Read parasitics, the partitions' first and the top's last
+# The top's file holds both halves of every net across a partition pin, and
+# the timer keeps only the last file's wire of such a net. The top's is read
+# again after the SDC, whose loads on the top's ports are timed wrongly until
+# the top's parasitics are read after them.
 set parasitics $::env(FLAT_PARASITICS)
 proc read_parasitics {instance file} {
   if {![file exists $file]} {
@@ -248,29 +251,48 @@ if {$routed} {
   set unannotated {}
   set found 0
   set partial ""
+  set partial_drivers 0
+  set first_driver ""
+  set first_load ""
   foreach line $lines {
     set name [string trim $line]
     if {[regexp {^Found (\d+) unannotated drivers} $name]} {
       incr found
       continue
     }
-
-    # Nets that enter a partition are annotated up to its pin from the top's
-    # parasitics and on from the partition's, so they count as partial here.
     if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
-      break
+      continue
     }
-    if {$name ne "" && [load_count $name] != 0} {
-      lappend unannotated $name
+    if {$name eq ""} {
+      continue
+    }
+
+    # Drivers stand at one space, a partly annotated driver's loads at two
+    if {$partial eq ""} {
+      if {[load_count $name] != 0} {
+        lappend unannotated $name
+      }
+    } elseif {![string match "  *" $line]} {
+      incr partial_drivers
+      if {$partial_drivers == 1} {
+        set first_driver $name
+      }
+    } elseif {$partial_drivers == 1 && $first_load eq ""} {
+      set first_load $name
     }
   }
-  if {$found != 1 || $partial eq ""} {
+  if {$found != 1 || $partial eq "" || $partial_drivers != $partial} {
     stop "unparsed parasitic annotation report $annotation"
   }
   if {[llength $unannotated] > 0} {
     stop "[llength $unannotated] loaded drivers have no parasitics, for example [lindex $unannotated 0], see $annotation"
   }
-  progress "every loaded driver has parasitics, $partial partly across partition pins"
+
+  # A partly annotated driver misses the wire on one side of a partition pin
+  if {$partial > 0} {
+    stop "$partial partly annotated drivers, for example $first_driver without the wire to $first_load, see $annotation"
+  }
+  progress "every loaded driver has parasitics, on both sides of the partitions' pins"
 }
 
 # Setup and hold
@@ -330,10 +352,10 @@ if {[llength $boundary] == 0} {
   stop "no partition pin to time paths through"
 }
 
-proc crossing_paths {delay slack_limit count} {
+proc crossing_paths {delay slack_limit count args} {
   set found {}
   foreach end [find_timing_paths -path_delay $delay -through $::boundary -slack_max $slack_limit \
-                 -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+                 -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$args] {
     set slack [get_property $end slack]
     if {![string is double -strict $slack]} {
       stop "unparsed crossing slack: $slack"
@@ -358,6 +380,19 @@ foreach {check delay} {setup max hold min} {
     record crossing $check [format %.3f $slack] $levels $start $finish
   }
   progress "$check across partition pins: worst [format %.1f [lindex $worst 0 0]] ps, [llength $failing] failing endpoints"
+}
+
+# Paths across the partitions' pins from register to register
+# Port paths count from the budgets' reference register, so the worst path
+# between two registers is recorded apart from them.
+foreach {check delay} {setup max hold min} {
+  set worst [crossing_paths $delay 1e30 1 -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  if {[llength $worst] == 0} {
+    stop "no $check path from register to register through the partitions' pins"
+  }
+  lassign [lindex $worst 0] slack start finish levels
+  record crossing_register $check [format %.3f $slack] $levels $start $finish
+  progress "$check across partition pins from register to register: worst [format %.1f $slack] ps"
 }
 
 if {$::env(FLAT_FIGURES) == 0} {

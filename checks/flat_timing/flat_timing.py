@@ -13,7 +13,9 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "flat_session.tcl")
 sys.path.insert(0, os.path.dirname(HERE))
+sys.path.insert(0, HERE)
 import revisions  # noqa: E402
+import join_parasitics  # noqa: E402
 
 TOP = revisions.TOP
 PARTITIONS = revisions.PARTITIONS
@@ -71,7 +73,25 @@ def parasitics_of(root, source, revision, corner, instances):
         if source == "signoff":
             return os.path.join(folder, "parasitics", f"{corner}.spef")
         return os.path.join(folder, "final.spef")
-    return [("-", path(TOP))] + [(instance, path(partition)) for instance, partition in instances]
+    return [(instance, path(partition)) for instance, partition in instances] + [("-", path(TOP))]
+
+
+def join_corner(name, out, corner, parasitics):
+    """Write the top's parasitics with the partitions' halves of the nets across their pins"""
+    joined = os.path.join(out, "parasitics", f"{corner}.spef")
+    os.makedirs(os.path.dirname(joined), exist_ok=True)
+    top = [path for instance, path in parasitics if instance == "-"][0]
+    partitions = [(instance, path) for instance, path in parasitics if instance != "-"]
+    try:
+        counts = join_parasitics.join(top, partitions, joined)
+    except join_parasitics.JoinError as error:
+        raise CheckError(f"{corner}: {error}")
+    say(name, f"{corner}: {counts['pins']} partition pins joined to the top's wires on {counts['nets']} nets, "
+              f"{joined}")
+    if counts["missing"]:
+        say(name, f"{corner}: {len(counts['missing'])} partition pins have no net in the partition's parasitics, "
+                  f"for example {counts['missing'][0]}")
+    return partitions + [("-", joined)], counts
 
 
 def check_sdc(sdc):
@@ -109,7 +129,8 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
         except FileNotFoundError:
             return {"error": "missing tool: sta"}
     say(name, f"{mode} {corner}: session ended after {time.time() - started:.0f} s")
-    result = {"registers": [], "clock_slews": [], "clocks": {}, "references": {}, "crossings": [], "crossing_worst": {}}
+    result = {"registers": [], "clock_slews": [], "clocks": {}, "references": {}, "crossings": [], "crossing_worst": {},
+              "crossing_register": {}}
     if not os.path.isfile(result_file):
         return {"error": f"the session wrote no result (exit {process.returncode}), see {log}"}
     with open(result_file) as handle:
@@ -135,9 +156,10 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
                 elif key == "crossing" and len(fields) == 6 and fields[1] in ("setup", "hold"):
                     result["crossings"].append({"check": fields[1], "slack_ps": float(fields[2]), "levels": fields[3],
                                                 "start": fields[4], "end": fields[5]})
-                elif key == "crossing_worst" and len(fields) == 6 and fields[1] in ("setup", "hold"):
-                    result["crossing_worst"][fields[1]] = {"slack_ps": float(fields[2]), "levels": fields[3],
-                                                           "start": fields[4], "end": fields[5]}
+                elif key in ("crossing_worst", "crossing_register") and len(fields) == 6 \
+                        and fields[1] in ("setup", "hold"):
+                    result[key][fields[1]] = {"slack_ps": float(fields[2]), "levels": fields[3], "start": fields[4],
+                                              "end": fields[5]}
                 elif key == "done" and len(fields) == 1:
                     result["done"] = True
                 elif key == "error":
@@ -151,28 +173,37 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
     if routed and sorted(result["references"]) != ["core_clk", "lite_clk"]:
         return {"error": f"the session set no port reference from the top's own registers, see {log}"}
     if not result.get("done") or "setup" not in result or "hold" not in result or "slew" not in result \
-            or len(result["crossing_worst"]) != 2:
+            or len(result["crossing_worst"]) != 2 or len(result["crossing_register"]) != 2:
         return {"error": f"the session ended early, see {log}"}
     return result
 
 
-def run_all(name, root, source, revision, out, sdc_dir, jobs, timeout, figures, corners=CORNERS):
+def run_all(name, root, source, revision, out, sdc_dir, jobs, timeout, figures, corners=CORNERS, modes=MODES):
     """Run every mode and corner; return {(mode, corner): result}"""
     os.makedirs(out, exist_ok=True)
     placed = source == "placed"
     netlists = level_inputs(root, source, revision)
     instances = partition_instances(netlists[TOP])
     say(name, "partitions: " + ", ".join(f"{instance} ({partition})" for instance, partition in instances))
+    sdcs = {}
+    for mode in modes:
+        sdcs[mode] = os.path.join(sdc_dir, f"{TOP}_{mode}.sdc")
+        check_sdc(sdcs[mode])
+
+    # Join each corner's parasitics once for both modes
+    joined = {}
+    for corner in corners:
+        parasitics = [] if placed else parasitics_of(root, source, revision, corner, instances)
+        missing = [path for _instance, path in parasitics if not os.path.isfile(path)]
+        if missing:
+            raise CheckError("missing input: " + ", ".join(missing))
+        joined[corner] = join_corner(name, out, corner, parasitics)[0] if parasitics else []
+
     tasks = {}
-    for mode in MODES:
-        sdc = os.path.join(sdc_dir, f"{TOP}_{mode}.sdc")
-        check_sdc(sdc)
+    for mode in modes:
         for corner in corners:
-            parasitics = [] if placed else parasitics_of(root, source, revision, corner, instances)
-            missing = [path for _instance, path in parasitics if not os.path.isfile(path)]
-            if missing:
-                raise CheckError("missing input: " + ", ".join(missing))
-            tasks[(mode, corner)] = (mode, corner, netlists, instances, parasitics, os.path.abspath(sdc), not placed)
+            tasks[(mode, corner)] = (mode, corner, netlists, instances, joined[corner], os.path.abspath(sdcs[mode]),
+                                     not placed)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = {key: pool.submit(run_session, name, out, *task, figures, timeout) for key, task in tasks.items()}
@@ -196,6 +227,8 @@ def main():
                         help="picks each level's database folder and sign-off run, and the default constraints")
     parser.add_argument("--sdc-dir", help="the revision's constraints unless given")
     parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
     arguments = parser.parse_args()
@@ -217,7 +250,7 @@ def main():
         if label:
             say(name, label)
         results = run_all(name, root, source, arguments.revision, arguments.out, arguments.sdc_dir, arguments.jobs,
-                          arguments.timeout, False)
+                          arguments.timeout, False, arguments.corners, arguments.modes)
     except CheckError as error:
         say(name, str(error))
         print("FAIL flat_timing")
@@ -243,7 +276,8 @@ def main():
         rows.append({"mode": mode, "corner": corner, "setup_wns_ps": setup, "setup_failing": setup_count,
                      "hold_wns_ps": hold, "hold_failing": hold_count, "slew_violations": result["slew"],
                      "references": result["references"],
-                     "crossing_worst": result["crossing_worst"], "crossings": result["crossings"]})
+                     "crossing_worst": result["crossing_worst"], "crossing_register": result["crossing_register"],
+                     "crossings": result["crossings"]})
         if setup < 0:
             failures.append(f"{mode} {corner}: setup slack {setup:.1f} ps at {setup_count} endpoints, "
                             f"see {arguments.out}/{mode}_{corner}.txt.setup.rpt")
@@ -269,8 +303,10 @@ def main():
             for check in ("setup", "hold"):
                 worst = result["crossing_worst"][check]
                 failing = [path for path in result["crossings"] if path["check"] == check]
+                between = result["crossing_register"][check]
                 print(f"  {mode:<6} {corner:<3} {check:<5} worst {worst['slack_ps']:8.1f} ps ({worst['levels']}), "
-                      f"{len(failing)} failing")
+                      f"{len(failing)} failing, between registers {between['slack_ps']:.1f} ps "
+                      f"({between['start']} to {between['end']})")
                 for path in failing:
                     handle.write(f"{mode} {corner} {check} {path['slack_ps']:.3f} {path['levels']} "
                                  f"{path['start']} {path['end']}\n")
