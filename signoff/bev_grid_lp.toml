@@ -2,7 +2,7 @@
 include = "signoff/bev_grid_lp.limits.toml"
 design = "designs/bev_grid_lp.json"
 
-# The lp database and the routed base whose pins it keeps
+# The lp database and the base floorplan whose pins it keeps
 [vars]
 lp = "build/lp/build/bev_grid/layout"
 base = "build/bev_grid/layout"
@@ -12,9 +12,10 @@ synth = "build/lp/build/bev_grid/synth/synth.v"
 def = "$lp/final.def"
 gds = "$lp/final.gds"
 
-# A new implementation with the ports, pins and outline of release 1.0
+# A new implementation with the ports, pins and outline of release 1.0,
+# held to the base floorplan, which the lp floorplan takes its pins from
 [frozen]
-start = "$base/final.def"
+start = "$base/1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is laid out again from its own netlist, on the outline and with the pins of release 1.0"
 

@@ -5,7 +5,7 @@ design = "designs/struma_bev_lp.json"
 # axil_clk is clk divided by two outside the block, with coinciding rising edges
 related_clocks = [["core_clk", "lite_clk"]]
 
-# The lp databases, the routed base whose pins the top keeps and the
+# The lp databases, the base floorplan whose pins the top keeps and the
 # partitions' lp runs
 [vars]
 lp = "build/lp/build/struma_bev/layout"
@@ -20,9 +20,10 @@ synth = "build/lp/build/struma_bev/synth/synth.v"
 def = "$lp/final.def"
 gds = "$lp/final.gds"
 
-# A new implementation with the ports, pins and outline of release 1.0
+# A new implementation with the ports, pins and outline of release 1.0,
+# held to the base floorplan, which the lp floorplan takes its pins from
 [frozen]
-start = "$base/final.def"
+start = "$base/1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is laid out again from its own netlist, on the outline and with the pins of release 1.0"
 
