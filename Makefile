@@ -54,24 +54,28 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 # listed and its dependents still run, so every level is judged, and the
 # target fails at the end. The project's checks follow, side by side too.
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
-# RELEASE=1.2 signs off the lp and lp_eco revisions alone, which read
-# nothing of the earlier revisions but the base floorplans' pins.
+# RELEASE=1.1 signs off the four revisions of releases 1.0 and 1.1, and
+# RELEASE=1.2 the lp and lp_eco revisions alone, which read nothing of the
+# earlier revisions but the base floorplans' pins.
 RELEASE ?= all
-SIGNOFF_BUILD_all := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images lp-lane lp-grid
+SIGNOFF_BUILD_1.1 := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images
 SIGNOFF_BUILD_1.2 := lp-lane lp-grid
+SIGNOFF_BUILD_all := $(SIGNOFF_BUILD_1.1) $(SIGNOFF_BUILD_1.2)
 SIGNOFF_BUILD ?= $(SIGNOFF_BUILD_$(RELEASE))
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CHECKS_PARALLEL ?= 3
 SIGNOFF_FAILED := build/signoff/failed.txt
+SIGNOFF_RUNS_1.1 := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
+	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco
 SIGNOFF_RUNS_1.2 := bev_lane_lp bev_grid_lp struma_bev_lp bev_lane_lp_eco bev_grid_lp_eco struma_bev_lp_eco
-SIGNOFF_RUNS_all := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco struma_bev_eco \
-	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco $(SIGNOFF_RUNS_1.2)
+SIGNOFF_RUNS_all := $(SIGNOFF_RUNS_1.1) $(SIGNOFF_RUNS_1.2)
 SIGNOFF_RUNS := $(SIGNOFF_RUNS_$(RELEASE))
+PROJECT_CHECKS_1.1 := equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
+	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix
 PROJECT_CHECKS_1.2 := equivalence-lp floorplan-check-lp checks-lp checks-lp_eco check-eco-room-lp check-eco-grid-lp_eco check-lp \
 	check-power-breakdown-lp
-PROJECT_CHECKS_all := equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
-	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix $(PROJECT_CHECKS_1.2)
+PROJECT_CHECKS_all := $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2)
 PROJECT_CHECKS ?= $(PROJECT_CHECKS_$(RELEASE))
 
 # Build steps that come before each run

@@ -308,14 +308,27 @@ from one revision. Software that reads DROPPED(s) as a count of dropped
 pillars of every kind must take the padding from its own DMA descriptors from
 release 1.1 on.
 
+Release 1.2 adds ``lp`` and ``lp_eco``, a new layout of every level with the
+function of release 1.1 and less power: on the testbench's workload at TT the
+block draws 147 mW in ``lp`` against 206 mW before, and the grid 80 mW
+against 133 mW (run 26). ``lp`` stands beside ``fix`` and ``lp_eco`` beside
+``fix_eco``, with the same rules. Each macro port's clock is gated by that
+port's access inside the block, which no port shows. Pins, pin order,
+outline, register map, latency, throughput, power grid and feed points are
+those of release 1.0, so the floorplan of the chip does not change, but every
+level's GDS, netlist, SPEF and Liberty do, and you must take every file from
+one revision. The lower power lowers the drop on the chip's supply too, and
+the figures of the ECO revisions of release 1.0 no longer apply to it.
+
 Hand-off
 --------
 
 ``make hand-off`` builds the views of every revision into
 ``build/handoff/<revision>/<level>/``, where ``<revision>`` is ``base``,
-``eco``, ``fix`` or ``fix_eco`` and ``<level>`` is ``struma_bev``, ``bev_lane``
-or ``bev_grid``. Use ``make hand-off-base``, ``hand-off-eco``,
-``hand-off-fix`` or ``hand-off-fix_eco`` for one revision. The ECO revisions'
+``eco``, ``fix``, ``fix_eco``, ``lp`` or ``lp_eco`` and ``<level>`` is
+``struma_bev``, ``bev_lane`` or ``bev_grid``. Use ``make hand-off-base``,
+``hand-off-eco``, ``hand-off-fix``, ``hand-off-fix_eco``, ``hand-off-lp`` or
+``hand-off-lp_eco`` for one revision. The ECO revisions'
 views need the sign-off runs whose parasitics their ECOs read, so build them
 after ``make signoff``. The targets otherwise build each level's layout and
 ECO through the make targets of the flow. The views are written again only when the
@@ -353,7 +366,14 @@ mode, after the parasitics are read, and it sources no other file.
 
 The top's netlist and SPEF hold the top alone. For flat timing or gate-level
 simulation, read the partitions' netlists beside it, and each partition's SPEF
-for each of its instances (``u_lane0`` to ``u_lane3`` and ``u_grid``). The
+for each of its instances (``u_lane0`` to ``u_lane3`` and ``u_grid``). A net
+that crosses a partition's pin is split between the two files. OpenSTA does
+not join the halves when it reads a SPEF for an instance, and leaves the
+driver of each such net partly annotated with almost no load, which reads
+hold up to 46 ps too pessimistic and setup up to 92 ps too optimistic across
+the grid's pins (run 23). Join them before timing, as the project's flat
+timing check does (``checks/flat_timing/join_parasitics.py``), and check
+that no driver is left partly annotated. The
 memory macros (``fakeram_256x128``, ``fakeram_256x64`` and
 ``fakeregfile_128x64``) are empty cells in the GDS, since the kit gives them no
 layout. Their layout must be merged in before the chip is released.

@@ -695,9 +695,13 @@ are freed for the top's hold repair, because they give about twice the delay of
 a ``BUFx2`` for the same area. The output stream's registers face the same
 check against the 0 ns minimum output delay. The 524 registers that capture
 the grid's outputs are repaired with 15 ps more hold uncertainty, because
-flat timing with the grid's own netlist reads the drain outputs about 10 ps
+flat timing with the grid's own netlist read the drain outputs about 10 ps
 earlier at FF than the grid's timing view, and the flow's extraction reads
-the top's clock about 5 ps earlier than sign-off's (runs 14 and 17).
+the top's clock about 5 ps earlier than sign-off's (runs 14 and 17). That
+flat reading left out the wires of the nets across the grid's pins. With
+them, flat timing reads those paths within 1 ps of the view (run 23), so
+the extra margin is more than the top needs. It stays, because the top's
+layout and its hold buffers are frozen for the ECO.
 
 Between two registers of the top, the capture clock may arrive later than the
 launch clock by at most the launch register's clock-to-output delay at FF, less
@@ -1136,6 +1140,67 @@ only the nets whose pins changed are routed again. Pins, outline, power grid
 and clock tree stay as they are. The fix lane is held to at most 0.5% of the
 base lane's instances changed and setup WNS of 0 or better at SS, and its
 hold and transition ECO to the 3% and the limits of the ECO revision.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a new implementation of all three levels, the revision ``lp``,
+with the function of release 1.1 and less power, and its hold and transition
+ECO, ``lp_eco``. Ports, register map, latency, throughput, the 24 macros,
+outline, partition outlines, pins, floorplan and supply plan are those of the
+base. The goals are at most 165 mW at the top and 105 mW in the grid on the
+testbench's workload at TT, against 206.0 and 132.9 mW in release 1.1.
+
+The macros' Liberty charges 1.345 pJ at every edge of a clock pin, whether or
+not the port is enabled, so each pin on the free clock draws 2.69 mW. In
+release 1.1 the 40 macro clock pins draw 107.6 mW, and 56.7 mW of it on
+cycles without an access (run 22). In a steady tile of 649 cycles the grid's
+32 register-file pins are used on 8,192 of 20,768 pin-cycles (each bank reads
+and writes 512 words a tile, half for the scatter and half for the drain and
+clear), and each sweep buffer on 512 of 649 cycles. With every idle edge
+removed, the grid would draw about 80 mW and the top about 149 mW.
+
+Each macro port's clock therefore passes through a clock gate enabled by
+that port's access in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Pin
+     - Gate enable
+   * - ``fakeregfile_128x64``
+     - ``rclk``, ``wclk``
+     - read enable, write enable
+   * - ``fakeram_256x128``, ``fakeram_256x64``
+     - ``clk``
+     - chip enable
+
+The gate is the ``clock_gate`` wrapper (ICGx1) with ``scan_en`` as test
+enable, so every macro clock runs in scan shift. The enable is the signal
+that the macro samples at the same edge, and the gate latches it while the
+clock is low, so a macro sees exactly the edges on which it is read or
+written, and its outputs hold between reads as they did before.
+
+A macro clock pin is 25 fF, about the load of 50 register clock pins, so it
+keeps its own BUFx8 as in the base tree. The gate sits above that buffer,
+hung on the net that fed the macro's buffer in the base, which is the parent
+of the leaf buffer nearest to the pin. The pin then sees the same driver,
+and the gate and buffer take 63 to 67 ps at SS against 48 to 61 ps for the
+leaf buffer beside them. Every macro clock pin stays within 100 ps at SS and
+sign-off's 60 ps at TT (37.6 and 26.3 ps worst), and before routing the
+macros are clocked up to 26 ps after the registers that they time against,
+which gives the register files' inputs more hold (run 24).
+
+Further gates were weighed against the breakdown. The crossbar's FIFO entries
+are 62% of the grid's registers, and seven of eight hold on every cycle, but
+a gate for each entry also removes its hold multiplexer and would leave the
+grid at about 53% utilization on its outline, outside the 56 +- 2% that the
+plan holds every level to, so it was not built (run 25). No size or Vt
+recovery was run after the tree. The lp flow chooses the port budgets'
+reference register on the stage's wires and aims at 20 ps of setup in its
+last repair, and the partitions' views are timed on their sign-off runs'
+extraction (runs 23 and 25).
 
 Verification
 ------------
