@@ -14,6 +14,9 @@ layout_dir = build/$(1)/layout
 layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
 routed_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/routed/abstract.sha)
+# Every stage of the top reads the partitions' timing views, so a change of
+# their content redoes the stage even where the floorplan comes out the same
+top_views = $(if $(filter struma_bev,$*),$(routed_views))
 
 # Rewrite a stamp only when the hash of the named files, and of the settings
 # given as a third argument, changes. The
@@ -61,35 +64,35 @@ build/%/layout/1_floorplan.odb: build/%/layout/1_floorplan.sha
 # Taps and power grid
 build/%/layout/2_power.sha: build/%/layout/1_floorplan.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/power.tcl \
-		$(if $(filter struma_bev,$*),flow/power_top.tcl,flow/power_partition.tcl))
+		$(if $(filter struma_bev,$*),flow/power_top.tcl $(routed_views),flow/power_partition.tcl))
 
 build/%/layout/2_power.odb: build/%/layout/2_power.sha
 	$(call run_layout,$*,power)
 
 # Scan flop swap
 build/%/layout/3_scan_swap.sha: build/%/layout/2_power.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_swap.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_swap.tcl $(top_views))
 
 build/%/layout/3_scan_swap.odb: build/%/layout/3_scan_swap.sha
 	$(call run_layout,$*,scan_swap)
 
 # Global placement
 build/%/layout/4_global_place.sha: build/%/layout/3_scan_swap.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/global_place.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/global_place.tcl $(top_views))
 
 build/%/layout/4_global_place.odb: build/%/layout/4_global_place.sha
 	$(call run_layout,$*,global_place)
 
 # Scan stitching by location
 build/%/layout/5_scan_stitch.sha: build/%/layout/4_global_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl $(top_views))
 
 build/%/layout/5_scan_stitch.odb: build/%/layout/5_scan_stitch.sha
 	$(call run_layout,$*,scan_stitch)
 
 # Repair, detailed placement and the timing report
 build/%/layout/6_place.sha: build/%/layout/5_scan_stitch.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/detail_place.tcl)
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/detail_place.tcl $(top_views))
 
 build/%/layout/6_place.odb: build/%/layout/6_place.sha
 	$(call run_layout,$*,detail_place)
