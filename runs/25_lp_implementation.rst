@@ -126,10 +126,16 @@ Flow timing on extracted wires, and the lp sign-off runs of the working tree
      - 79.51
      - 132.85
    * - ``struma_bev_lp``
-     - +31.2 / +9.2
-     - +24.9 / +7.0 (slack alone)
+     - see run 26
+     - see run 26
      - see run 26
      - 205.99
+
+The working tree's lp top of this stage was placed on the partitions' views
+of the flow's extraction and routed on those of sign-off's, because the top's
+placement stages did not follow the views' content. Its figures are left out,
+the stamps now follow the views, and run 26 builds the top from a clean
+checkout.
 
 The ECO on these runs' parasitics changed 40 cells of the lane (0.26%) and
 194 of the grid (0.49%), and left no slew or capacitance violation.
