@@ -25,6 +25,33 @@ bev_grid_eco,setup_slack_ns,0.004148
 bev_grid_eco,synth_cells,30085
 bev_grid_eco,timed_endpoints,33678
 bev_grid_eco,wire_length_um,372535
+bev_grid_lp,bench_tile_cycles,649
+bev_grid_lp,cell_area_um2,5711.61
+bev_grid_lp,core_area_um2,17662
+bev_grid_lp,die_area_um2,18262.6
+bev_grid_lp,excepted_endpoints,0
+bev_grid_lp,exceptions,2
+bev_grid_lp,hold_slack_ns,0.006869
+bev_grid_lp,period_ns,1
+bev_grid_lp,power_mw,79.5056
+bev_grid_lp,setup_slack_ns,0.00979
+bev_grid_lp,synth_cells,29946
+bev_grid_lp,timed_endpoints,33742
+bev_grid_lp,wire_length_um,372210
+bev_grid_lp_eco,bench_tile_cycles,649
+bev_grid_lp_eco,cell_area_um2,5716.16
+bev_grid_lp_eco,changed_cells_pct,0.497138
+bev_grid_lp_eco,core_area_um2,17662
+bev_grid_lp_eco,die_area_um2,18262.6
+bev_grid_lp_eco,excepted_endpoints,0
+bev_grid_lp_eco,exceptions,2
+bev_grid_lp_eco,hold_slack_ns,0.005705
+bev_grid_lp_eco,period_ns,1
+bev_grid_lp_eco,power_mw,79.5111
+bev_grid_lp_eco,setup_slack_ns,0.00933
+bev_grid_lp_eco,synth_cells,29946
+bev_grid_lp_eco,timed_endpoints,33742
+bev_grid_lp_eco,wire_length_um,372282
 bev_lane,bench_tile_cycles,649
 bev_lane,cell_area_um2,2247.23
 bev_lane,core_area_um2,7663.16
@@ -79,6 +106,33 @@ bev_lane_fix_eco,setup_slack_ns,0.046915
 bev_lane_fix_eco,synth_cells,11710
 bev_lane_fix_eco,timed_endpoints,12580
 bev_lane_fix_eco,wire_length_um,79897.3
+bev_lane_lp,bench_tile_cycles,649
+bev_lane_lp,cell_area_um2,2300.94
+bev_lane_lp,core_area_um2,7663.16
+bev_lane_lp,die_area_um2,8047.02
+bev_lane_lp,excepted_endpoints,0
+bev_lane_lp,exceptions,2
+bev_lane_lp,hold_slack_ns,0.006055
+bev_lane_lp,period_ns,1
+bev_lane_lp,power_mw,14.7266
+bev_lane_lp,setup_slack_ns,0.034982
+bev_lane_lp,synth_cells,11733
+bev_lane_lp,timed_endpoints,12584
+bev_lane_lp,wire_length_um,80578.9
+bev_lane_lp_eco,bench_tile_cycles,649
+bev_lane_lp_eco,cell_area_um2,2303.23
+bev_lane_lp_eco,changed_cells_pct,0.29383
+bev_lane_lp_eco,core_area_um2,7663.16
+bev_lane_lp_eco,die_area_um2,8047.02
+bev_lane_lp_eco,excepted_endpoints,0
+bev_lane_lp_eco,exceptions,2
+bev_lane_lp_eco,hold_slack_ns,0.006049
+bev_lane_lp_eco,period_ns,1
+bev_lane_lp_eco,power_mw,14.729
+bev_lane_lp_eco,setup_slack_ns,0.034513
+bev_lane_lp_eco,synth_cells,11733
+bev_lane_lp_eco,timed_endpoints,12584
+bev_lane_lp_eco,wire_length_um,80597.4
 struma_bev,bench_tile_cycles,649
 struma_bev,cell_area_um2,2980.02
 struma_bev,core_area_um2,61685.4
@@ -136,3 +190,32 @@ struma_bev_fix_eco,setup_slack_ns,0.035426
 struma_bev_fix_eco,synth_cells,10752
 struma_bev_fix_eco,timed_endpoints,19406
 struma_bev_fix_eco,wire_length_um,257455
+struma_bev_lp,bench_tile_cycles,649
+struma_bev_lp,cell_area_um2,2969.93
+struma_bev_lp,core_area_um2,61685.4
+struma_bev_lp,die_area_um2,63912.8
+struma_bev_lp,excepted_endpoints,8
+struma_bev_lp,exceptions,6
+struma_bev_lp,hold_slack_ns,0.006569
+struma_bev_lp,max_delays_ns,3
+struma_bev_lp,period_ns,1
+struma_bev_lp,power_mw,147.281
+struma_bev_lp,setup_slack_ns,0.037913
+struma_bev_lp,synth_cells,10752
+struma_bev_lp,timed_endpoints,19406
+struma_bev_lp,wire_length_um,256538
+struma_bev_lp_eco,bench_tile_cycles,649
+struma_bev_lp_eco,cell_area_um2,2980.53
+struma_bev_lp_eco,changed_cells_pct,1.25633
+struma_bev_lp_eco,core_area_um2,61685.4
+struma_bev_lp_eco,die_area_um2,63912.8
+struma_bev_lp_eco,excepted_endpoints,8
+struma_bev_lp_eco,exceptions,6
+struma_bev_lp_eco,hold_slack_ns,0.006032
+struma_bev_lp_eco,max_delays_ns,3
+struma_bev_lp_eco,period_ns,1
+struma_bev_lp_eco,power_mw,147.302
+struma_bev_lp_eco,setup_slack_ns,0.03711
+struma_bev_lp_eco,synth_cells,10752
+struma_bev_lp_eco,timed_endpoints,19406
+struma_bev_lp_eco,wire_length_um,256769

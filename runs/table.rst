@@ -562,6 +562,78 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 53,623
+   * - 25, first lp grid
+     - ``bev_grid``
+     - ``final``, sign-off, stopped
+     - -12.9
+     - -2,134
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - 25, lp grid, budgets on wires
+     - ``bev_grid``
+     - ``final``, sign-off slack alone
+     - +9.8
+     - 0
+     - +6.9
+     - 0
+     - not run
+     - 10,206
+   * - 26, closing sign-off, lp
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +35.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,408
+   * - 26, closing sign-off, lp
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +9.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,206
+   * - 26, closing sign-off, lp
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +37.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 53,421
+   * - 26, closing sign-off, lp_eco
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +34.5
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,410
+   * - 26, closing sign-off, lp_eco
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +9.3
+     - 0
+     - +5.7 (10 ps uncertainty)
+     - 0
+     - 0
+     - 10,210
+   * - 26, closing sign-off, lp_eco
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +37.1
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 53,431
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
