@@ -239,7 +239,8 @@ repository that covers each one.
        swap gains mostly leakage, which is small at TT.
      - Any recovery after the tree runs against lp_eco's limits (95 ps signal
        slew, hold with 10 ps) with a setup floor on the paths it changes, and
-       no Vt is swapped.
+       no Vt is swapped. No recovery was run in release 1.2, because the
+       goals were met without it (run 26).
      - cells changed by lp_eco (at most 3%) and SIGNOFF PASS of the three
        lp_eco levels
 
