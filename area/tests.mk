@@ -27,3 +27,10 @@ check-area-units-fault: area-sources
 	@rm -rf $(AREA_VERIF)/gate_faults $(AREA_VERIF)/entry_faults
 	GATE_FAULT_DIR=$(abspath $(AREA_VERIF)/gate_faults) bash $(AREA_ROOT)/tests/unit/gate_faults.sh
 	ENTRY_FAULT_DIR=$(abspath $(AREA_VERIF)/entry_faults) bash $(AREA_ROOT)/tests/unit/entry_faults.sh
+
+# Mutants that survived the area levels' sign-off benches (run 30), each
+# written as an edit of a copy of the area RTL and run through its unit test
+.PHONY: check-area-survivors
+check-area-survivors: area-sources
+	@rm -rf $(AREA_VERIF)/survivors
+	SURVIVOR_ROOT=$(AREA_ROOT) SURVIVOR_DIR=$(abspath $(AREA_VERIF)/survivors) bash area/survivors.sh
