@@ -742,6 +742,60 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 50,017
+   * - 31, closing sign-off repeated, area
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +46.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,269
+   * - 31, closing sign-off repeated, area
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +12.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 9,642
+   * - 31, closing sign-off repeated, area
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +47.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 49,997
+   * - 31, closing sign-off repeated, area_eco
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +35.4
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,272
+   * - 31, closing sign-off repeated, area_eco
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +11.7
+     - 0
+     - +5.9 (10 ps uncertainty)
+     - 0
+     - 0
+     - 9,672
+   * - 31, closing sign-off repeated, area_eco
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +47.7
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 50,017
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
@@ -749,4 +803,5 @@ from its ``final.def`` and the grid's congestion map from its
 ``8_global_route.def``. They show the base layouts of run 18, which run 21
 rebuilt byte for byte. ``make area-images`` makes
 ``doc/images/routed_top_area.png`` and ``doc/images/grid_congestion_area.png``
-the same way from the area revision; those committed come from run 30.
+the same way from the area revision; those committed come from run 30,
+and run 31 made them again byte for byte.
