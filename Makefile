@@ -15,6 +15,7 @@ include tools/tools.mk
 -include eco/fix.mk
 -include lp/lp.mk
 -include area/area.mk
+-include speed/speed.mk
 include checks/checks.mk
 include checks/census/census.mk
 include checks/power/power.mk

@@ -21,8 +21,10 @@ ECO_CORNERS := SS FF TT
 eco_base = $(or $(ECO_BASE_$(1)),$(ECO_ROOT)/$(1)/layout)
 eco_dir = $(ECO_ROOT)/$(1)/eco
 eco_parasitics = $(or $(ECO_PARASITICS_$(1)),$(ECO_SIGNOFF)/$(1)/parasitics)
-eco_sdc = eco/$(1)_func.sdc eco/$(1)_shift.sdc eco/aging.sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-	constraints/$(1)_common.sdc
+# ECO_SDC_DIR holds a revision's own ECO constraints, eco/ when empty
+eco_sdc_dir = $(or $(ECO_SDC_DIR),eco)
+eco_sdc = $(eco_sdc_dir)/$(1)_func.sdc $(eco_sdc_dir)/$(1)_shift.sdc eco/aging.sdc constraints/$(1)_func.sdc \
+	constraints/$(1)_shift.sdc constraints/$(1)_common.sdc
 eco_scripts = flow/kit.tcl tools/layout_hooks.tcl flow/route_top_hold.tcl
 
 # Rewrite a stamp only when the hash of the named files changes. The
@@ -39,7 +41,7 @@ endef
 define eco_run
 	@echo "eco: $(1) $(notdir $(2))"
 	@cd $(call eco_dir,$(1)) && env LEVEL=$(1) BUILD_DIR=$(abspath $(if $(filter struma_bev,$(1)),$(call eco_dir,$(1))/views,build)) \
-		SDC=$(abspath eco/$(1)_func.sdc) THREADS=$(ECO_THREADS) $(if $(filter struma_bev,$(1)),ROUTED_VIEWS=1) $(4) \
+		SDC=$(abspath $(eco_sdc_dir)/$(1)_func.sdc) THREADS=$(ECO_THREADS) $(if $(filter struma_bev,$(1)),ROUTED_VIEWS=1) $(4) \
 		$(if $(PORT_BUDGETS_ON_WIRES),PORT_BUDGETS_ON_WIRES=1) $(if $(TOP_GRID_HOLD_MARGIN),TOP_GRID_HOLD_MARGIN=$(TOP_GRID_HOLD_MARGIN)) \
 		taskset -c $(ECO_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(ECO_THREADS) -log $(3).log $(abspath $(2)) > /dev/null 2>&1 \
 		|| { tail -20 $(abspath $(call eco_dir,$(1)))/$(3).log; $(if $(5),rm -f $(abspath $(5));) exit 1; }

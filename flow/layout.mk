@@ -15,8 +15,11 @@ layout_sdc = constraints/$(1)_func.sdc constraints/$(1)_common.sdc
 partition_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/abstract.sha)
 routed_views = $(foreach partition,$(LAYOUT_PARTITIONS),build/$(partition)/layout/routed/abstract.sha)
 # Every stage of the top reads the partitions' timing views, so a change of
-# their content redoes the stage even where the floorplan comes out the same
-top_views = $(if $(filter struma_bev,$*),$(routed_views))
+# their content redoes the stage even where the floorplan comes out the same.
+# TOP_PLACED_VIEWS=1 lays the top out up to placement on the partitions'
+# placed views, to judge its own paths before the partitions are routed.
+top_place_views = $(if $(TOP_PLACED_VIEWS),$(partition_views),$(routed_views))
+top_views = $(if $(filter struma_bev,$*),$(top_place_views))
 
 # Rewrite a stamp only when the hash of the named files, and of the settings
 # given as a third argument, changes. The
@@ -63,10 +66,10 @@ LAYOUT_FORCE:
 # GRID_PAIR_GAP (um) sets the grid's pair gaps, which the lanes' width follows.
 build/%/layout/1_floorplan.sha: build/%/synth/synth.v LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/floorplan.tcl flow/$*.tcl \
-		$(if $(filter struma_bev,$*),$(routed_views)) $(if $(PIN_PLACEMENT_DIR),$(PIN_PLACEMENT_DIR)/$*.tcl) \
+		$(if $(filter struma_bev,$*),$(top_place_views)) $(if $(PIN_PLACEMENT_DIR),$(PIN_PLACEMENT_DIR)/$*.tcl) \
 		$(if $(PIN_PLACEMENT_MOVE),$(PIN_PLACEMENT_DIR)/$*.die) $(if $(TOP_STACK),$(if $(filter struma_bev,$*),flow/top_stack.tcl)),$(if $(TOP_STACK),top stack $(TOP_STACK))$(if $(GRID_PAIR_GAP), pair gap $(GRID_PAIR_GAP)))
 
-build/struma_bev/layout/1_floorplan.sha: $(routed_views)
+build/struma_bev/layout/1_floorplan.sha: $(top_place_views)
 
 build/%/layout/1_floorplan.odb: build/%/layout/1_floorplan.sha
 	$(call run_layout,$*,floorplan)
@@ -74,7 +77,7 @@ build/%/layout/1_floorplan.odb: build/%/layout/1_floorplan.sha
 # Taps and power grid
 build/%/layout/2_power.sha: build/%/layout/1_floorplan.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/power.tcl \
-		$(if $(filter struma_bev,$*),flow/power_top.tcl $(routed_views),flow/power_partition.tcl))
+		$(if $(filter struma_bev,$*),flow/power_top.tcl $(top_place_views),flow/power_partition.tcl))
 
 build/%/layout/2_power.odb: build/%/layout/2_power.sha
 	$(call run_layout,$*,power)
@@ -140,7 +143,7 @@ build/%/layout/7_cts.sha: build/%/layout/6_place.odb LAYOUT_FORCE
 # Every stage of the top sets this itself, because a stage built on the way
 # to another would otherwise take that one's setting.
 build/struma_bev/layout/7_cts.sha: $(routed_views)
-build/struma_bev/layout/%.odb: LAYOUT_ENV = ROUTED_VIEWS=1
+build/struma_bev/layout/%.odb: LAYOUT_ENV = $(if $(TOP_PLACED_VIEWS),,ROUTED_VIEWS=1)
 
 build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
 	$(call run_layout,$*,$(CLOCK_TREE_SCRIPT))
@@ -336,3 +339,15 @@ ci-grid-place-fault: build/bev_grid/layout/6_place.odb
 		else echo "ci-grid-place-fault: $$fault NOT found (exit $$status)"; failed="$$failed $$fault"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then exit 1; fi
+
+# Paths of a placed level below PATH_CLASS_SLACK (ps, 0 when empty) grouped
+# by the units they start and end in (6_place_classes.rpt beside the
+# database). The top is read on the views it was placed on.
+.PHONY: path-classes $(foreach level,$(LAYOUT_LEVELS),path-classes-$(level))
+path-classes: $(foreach level,$(LAYOUT_LEVELS),$(if $(wildcard build/$(level)/layout/6_place.odb),path-classes-$(level)))
+
+$(foreach level,$(LAYOUT_LEVELS),path-classes-$(level)): path-classes-%:
+	@test -f build/$*/layout/6_place.odb || { echo "path-classes: $* is not placed"; exit 1; }
+	$(call run_layout,$*,path_classes,$(if $(PATH_CLASS_SLACK),PATH_CLASS_SLACK=$(PATH_CLASS_SLACK)) \
+		$(if $(filter struma_bev,$*),$(if $(TOP_PLACED_VIEWS),,ROUTED_VIEWS=1)))
+	@grep '^all classes' build/$*/layout/6_place_classes.rpt

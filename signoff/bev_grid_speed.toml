@@ -1,0 +1,58 @@
+# Grid partition sign-off, speed revision (release 1.4)
+include = "signoff/bev_grid_speed.limits.toml"
+design = "designs/bev_grid_speed.json"
+
+# The speed database and the base floorplan whose pins lp copies
+[vars]
+speed = "build/speed/build/bev_grid/layout"
+base = "build/bev_grid/layout"
+
+[files]
+synth = "build/speed/build/bev_grid/synth/synth.v"
+def = "$speed/final.def"
+gds = "$speed/final.gds"
+
+# A new implementation at 1.2 GHz. Its pins are lp's moved with their
+# edges, as area's are, so ports and pin order are held to the base
+# floorplan, which area's own check holds them to, and shapes and outline
+# are not.
+[frozen]
+start = "$base/1_floorplan.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.4 is laid out again from its own netlist at 1.2 GHz on outlines re-derived at 56% utilization, with the ports and pin order of release 1.3"
+
+# Port budgets of the partition, derived in its constraints: each side of a
+# registered boundary keeps 250 ps of the 833 ps cycle
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.583]
+output_ns = [0.0, 0.583]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[mode]]
+name = "func"
+sdc = ["speed/constraints/bev_grid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["speed/constraints/bev_grid_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+# simulated by the top's bench beside the grid
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"

@@ -1,0 +1,29 @@
+# Release 1.4: project checks of the speed revision
+#
+# The unit tests, the four-state reset check and the latency probe run on the
+# speed copy (build/speed), as lp's run on theirs, and log to SPEED_VERIF.
+
+SPEED_VERIF ?= $(SPEED_ROOT)/verif
+
+.PHONY: check-speed check-speed-units check-speed-reset-x check-speed-latency check-speed-units-fault
+check-speed: check-speed-units check-speed-reset-x check-speed-latency
+
+check-speed-units: speed-sources
+	bash $(SPEED_ROOT)/tests/unit/lane/run.sh
+	@mkdir -p $(SPEED_VERIF)/unit/grid
+	GRID_TEST_DIR=$(abspath $(SPEED_VERIF)/unit/grid) bash $(SPEED_ROOT)/tests/unit/grid/run.sh
+	TOP_UNIT_LOG_DIR=$(abspath $(SPEED_VERIF)/unit/top) bash $(SPEED_ROOT)/tests/unit/top/run.sh
+
+check-speed-reset-x: speed-sources
+	BUILD=$(abspath $(SPEED_VERIF)/xcheck) bash $(SPEED_ROOT)/tests/xcheck/run.sh
+
+check-speed-latency: speed-sources
+	BUILD=$(abspath $(SPEED_VERIF)/latency) bash $(SPEED_ROOT)/tests/latency/run.sh
+
+# A clock gate stuck open need not change any value at the ports, so the edge
+# counts of the lane, grid and top benches must find it. Each fault runs on its
+# own copy of the speed RTL and passes only if the test fails.
+check-speed-units-fault: speed-sources
+	@rm -rf $(SPEED_VERIF)/gate_faults $(SPEED_VERIF)/entry_faults
+	GATE_FAULT_DIR=$(abspath $(SPEED_VERIF)/gate_faults) bash $(SPEED_ROOT)/tests/unit/gate_faults.sh
+	ENTRY_FAULT_DIR=$(abspath $(SPEED_VERIF)/entry_faults) bash $(SPEED_ROOT)/tests/unit/entry_faults.sh
