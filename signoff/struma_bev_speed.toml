@@ -48,9 +48,11 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# scan ports, which the specification leaves to the implementation
+# scan ports, which the specification leaves to the implementation, timed
+# with the tester's budget in scan shift
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 

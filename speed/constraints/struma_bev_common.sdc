@@ -53,11 +53,12 @@ set_output_delay {*}$lite_outside -max 1000 $lite_outputs
 set_output_delay {*}$lite_outside -min 0 $lite_outputs
 
 # Scan chains
-# The tester launches and captures on clk in both modes. Chain 23 shifts on
-# lite_clk, which runs in phase with clk while scan_en is high.
-set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
+# The tester launches and captures on clk. Chain 23 shifts on lite_clk, which
+# runs in phase with clk while scan_en is high. scan_port_delay comes from the
+# mode's own file.
+set_input_delay {*}$core_outside -max $scan_port_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets

@@ -13,4 +13,7 @@ create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 1 [get_
 # input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Scan port budget
+set scan_port_delay 500
+
 source [file join [file dirname [info script]] struma_bev_common.sdc]
