@@ -239,7 +239,9 @@ repair_timing -setup -setup_margin 10
 # grid's drain at placement and 60 ps late on global routes, and every buffer
 # that they ask for stays in the routed layout.
 if {$level ne "struma_bev"} {
+  free_hold_delay_cells
   repair_timing -hold -hold_margin 8
+  bar_hold_delay_cells
 }
 detailed_placement
 optimize_mirroring

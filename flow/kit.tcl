@@ -90,6 +90,21 @@ proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 }
 
+# Free the delay cells for a partition's hold repair where
+# PARTITION_HOLD_DELAY_CELLS is set. They give about twice the delay of a
+# BUFx2 for the same area, as the top's hold repair finds.
+proc free_hold_delay_cells {} {
+  if {[info exists ::env(PARTITION_HOLD_DELAY_CELLS)]} {
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  }
+}
+
+proc bar_hold_delay_cells {} {
+  if {[info exists ::env(PARTITION_HOLD_DELAY_CELLS)]} {
+    set_kit_dont_use
+  }
+}
+
 # Read the constraints of a stage. After the tree, the port budgets take the
 # register nearest the clock's mean arrival as reference pin, chosen when the
 # SDC is read. With PORT_BUDGETS_ON_WIRES set, the first read leaves the

@@ -54,7 +54,9 @@ if {$level eq "struma_bev"} {
   source [file join [file dirname [info script]] route_top_ports.tcl]
 }
 if {$level ne "struma_bev"} {
+  free_hold_delay_cells
   repair_timing -hold -hold_margin [dict get {bev_lane 8 bev_grid 8} $level]
+  bar_hold_delay_cells
 }
 detailed_placement
 global_route -end_incremental
