@@ -21,6 +21,12 @@ start = "$base/1_floorplan.def"
 keep = ["ports", "pin_order"]
 reason = "release 1.4 is laid out again from its own netlist at 1.2 GHz on outlines re-derived at 56% utilization, with the ports and pin order of release 1.3"
 
+# The update ports' earliest launch, a lane's output register, derived in
+# the partition's constraints
+[[timing.port]]
+name = ["upd_valid*", "upd_cell*", "upd_data*"]
+input_ns = [0.015, 0.583]
+
 # Port budgets of the partition, derived in its constraints: each side of a
 # registered boundary keeps 250 ps of the 833 ps cycle
 [[timing.port]]

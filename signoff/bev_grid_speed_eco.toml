@@ -30,6 +30,12 @@ max = 3.0
 figure = "setup_slack_func_SS_ns"
 min = 0.0
 
+# The update ports' earliest launch, a lane's output register, derived in
+# the partition's constraints
+[[timing.port]]
+name = ["upd_valid*", "upd_cell*", "upd_data*"]
+input_ns = [0.015, 0.583]
+
 # Port budgets of the partition, derived in its constraints: each side of a
 # registered boundary keeps 250 ps of the 833 ps cycle
 [[timing.port]]

@@ -45,3 +45,13 @@ set_input_delay {*}$core_outside -max 583 $boundary_inputs
 set_input_delay {*}$core_outside -min 0 $boundary_inputs
 set_output_delay {*}$core_outside -max 583 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
+
+# Update ports
+# The real launch is a lane's output register: its clock to output and the
+# channel wire, less the lead of the lane's clock over the grid's. In the
+# routed release 1.3 top at FF the earliest update reaches a pin 26.4 ps after
+# the mean clock arrival of the grid's registers. The minimum delay keeps
+# 11.4 ps of that for a different top tree. Zero would time the FIFO entries
+# clocked after the mean against a launch earlier than any real one.
+set update_inputs [get_ports {upd_valid[*] upd_cell[*] upd_data[*]}]
+set_input_delay {*}$core_outside -min 15 $update_inputs
