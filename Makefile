@@ -60,12 +60,15 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth/synth.v
 # RELEASE=1.1 signs off the four revisions of releases 1.0 and 1.1,
 # RELEASE=1.2 the lp and lp_eco revisions alone, which read nothing of the
 # earlier revisions but the base floorplans' pins, and RELEASE=1.3 the area
-# and area_eco revisions alone, which read lp's sources and pins besides.
+# and area_eco revisions alone, which read lp's sources and pins besides, and
+# RELEASE=1.4 the speed and speed_eco revisions, which read area's sources and
+# pins.
 RELEASE ?= all
 SIGNOFF_BUILD_1.1 := synth $(foreach level,$(LEVELS),build/$(level)/layout/final.odb) layout-images
 SIGNOFF_BUILD_1.2 := lp-lane lp-grid
 SIGNOFF_BUILD_1.3 := area-lane area-grid
-SIGNOFF_BUILD_all := $(SIGNOFF_BUILD_1.1) $(SIGNOFF_BUILD_1.2) $(SIGNOFF_BUILD_1.3)
+SIGNOFF_BUILD_1.4 := speed-lane speed-grid
+SIGNOFF_BUILD_all := $(SIGNOFF_BUILD_1.1) $(SIGNOFF_BUILD_1.2) $(SIGNOFF_BUILD_1.3) $(SIGNOFF_BUILD_1.4)
 SIGNOFF_BUILD ?= $(SIGNOFF_BUILD_$(RELEASE))
 SIGNOFF_ARGS ?=
 SIGNOFF_PARALLEL ?= 3
@@ -75,7 +78,9 @@ SIGNOFF_RUNS_1.1 := bev_lane bev_grid struma_bev bev_lane_eco bev_grid_eco strum
 	bev_lane_fix struma_bev_fix bev_lane_fix_eco struma_bev_fix_eco
 SIGNOFF_RUNS_1.2 := bev_lane_lp bev_grid_lp struma_bev_lp bev_lane_lp_eco bev_grid_lp_eco struma_bev_lp_eco
 SIGNOFF_RUNS_1.3 := bev_lane_area bev_grid_area struma_bev_area bev_lane_area_eco bev_grid_area_eco struma_bev_area_eco
-SIGNOFF_RUNS_all := $(SIGNOFF_RUNS_1.1) $(SIGNOFF_RUNS_1.2) $(SIGNOFF_RUNS_1.3)
+SIGNOFF_RUNS_1.4 := bev_lane_speed bev_grid_speed struma_bev_speed bev_lane_speed_eco bev_grid_speed_eco \
+	struma_bev_speed_eco
+SIGNOFF_RUNS_all := $(SIGNOFF_RUNS_1.1) $(SIGNOFF_RUNS_1.2) $(SIGNOFF_RUNS_1.3) $(SIGNOFF_RUNS_1.4)
 SIGNOFF_RUNS := $(SIGNOFF_RUNS_$(RELEASE))
 PROJECT_CHECKS_1.1 := equivalence equivalence-bev_lane_fix floorplan-check checks-base checks-eco checks-fix checks-fix_eco \
 	check-eco-room check-eco-grid check-reset-x check-latency check-units check-fix
@@ -106,6 +111,12 @@ signoff_build_struma_bev_area := area-top
 signoff_build_bev_lane_area_eco := area-eco-lane
 signoff_build_bev_grid_area_eco := area-eco-grid
 signoff_build_struma_bev_area_eco := area-eco-top
+signoff_build_bev_lane_speed := speed-lane
+signoff_build_bev_grid_speed := speed-grid
+signoff_build_struma_bev_speed := speed-top
+signoff_build_bev_lane_speed_eco := speed-eco-lane
+signoff_build_bev_grid_speed_eco := speed-eco-grid
+signoff_build_struma_bev_speed_eco := speed-eco-top
 
 .PHONY: signoff $(addprefix signoff-run-,$(SIGNOFF_RUNS_all)) $(addprefix signoff-check-,$(PROJECT_CHECKS_all))
 signoff-run-struma_bev: signoff-run-bev_lane signoff-run-bev_grid
@@ -123,6 +134,10 @@ signoff-run-struma_bev_area: signoff-run-bev_lane_area signoff-run-bev_grid_area
 signoff-run-bev_lane_area_eco: signoff-run-bev_lane_area
 signoff-run-bev_grid_area_eco: signoff-run-bev_grid_area
 signoff-run-struma_bev_area_eco: signoff-run-struma_bev_area signoff-run-bev_lane_area_eco signoff-run-bev_grid_area_eco
+signoff-run-struma_bev_speed: signoff-run-bev_lane_speed signoff-run-bev_grid_speed
+signoff-run-bev_lane_speed_eco: signoff-run-bev_lane_speed
+signoff-run-bev_grid_speed_eco: signoff-run-bev_grid_speed
+signoff-run-struma_bev_speed_eco: signoff-run-struma_bev_speed signoff-run-bev_lane_speed_eco signoff-run-bev_grid_speed_eco
 
 $(addprefix signoff-run-,$(SIGNOFF_RUNS_all)): signoff-run-%:
 	@echo "signoff: $*"

@@ -21,9 +21,12 @@ check-speed-latency: speed-sources
 	BUILD=$(abspath $(SPEED_VERIF)/latency) bash $(SPEED_ROOT)/tests/latency/run.sh
 
 # A clock gate stuck open need not change any value at the ports, so the edge
-# counts of the lane, grid and top benches must find it. Each fault runs on its
-# own copy of the speed RTL and passes only if the test fails.
+# counts of the lane, grid and top benches must find it, and a slot or credit
+# lost in the lane's loops need not either, so the lane's full-rate test must.
+# Each fault runs on its own copy of the speed RTL and passes only if the test
+# fails.
 check-speed-units-fault: speed-sources
-	@rm -rf $(SPEED_VERIF)/gate_faults $(SPEED_VERIF)/entry_faults
+	@rm -rf $(SPEED_VERIF)/gate_faults $(SPEED_VERIF)/entry_faults $(SPEED_VERIF)/rate_faults
 	GATE_FAULT_DIR=$(abspath $(SPEED_VERIF)/gate_faults) bash $(SPEED_ROOT)/tests/unit/gate_faults.sh
 	ENTRY_FAULT_DIR=$(abspath $(SPEED_VERIF)/entry_faults) bash $(SPEED_ROOT)/tests/unit/entry_faults.sh
+	RATE_FAULT_DIR=$(abspath $(SPEED_VERIF)/rate_faults) bash $(SPEED_ROOT)/tests/unit/lane/rate_faults.sh
