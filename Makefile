@@ -163,10 +163,12 @@ signoff:
 # flow/layout.mk.
 # The top's mutants and coverage are drawn over the RTL of every level, so CI
 # runs them there alone to stay near 20 minutes. The checks of the release
-# 1.1, 1.2 and 1.3 revisions run on their patched copies, so that a change to
-# the base that breaks a patch fails here.
-CI_LEVELS := $(LEVELS) bev_lane_fix struma_bev_fix bev_lane_lp bev_grid_lp struma_bev_lp bev_lane_area bev_grid_area \
-	struma_bev_area
+# 1.1 to 1.4 revisions run on their patched copies, so that a change to the
+# base that breaks a patch fails here. The speed lane and grid are the area
+# lane and grid, RTL and bench, at 833 ps, and their copy is made from the
+# area copy, so CI runs their checks in place of the area lane's and grid's.
+CI_LEVELS := $(LEVELS) bev_lane_fix struma_bev_fix bev_lane_lp bev_grid_lp struma_bev_lp struma_bev_area \
+	bev_lane_speed bev_grid_speed struma_bev_speed
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_SIGNOFF_CHECKS_struma_bev ?= lock,design,bench,mutants,coverage
 CI_PLACE_TARGET ?= ci-grid-place
@@ -178,6 +180,7 @@ CI_FLOORPLAN_CHECK ?= floorplan-check-bev_grid
 ci-signoff-bev_lane_fix ci-signoff-struma_bev_fix: fix-sources
 ci-signoff-bev_lane_lp ci-signoff-bev_grid_lp ci-signoff-struma_bev_lp: lp-sources
 ci-signoff-bev_lane_area ci-signoff-bev_grid_area ci-signoff-struma_bev_area: area-sources
+ci-signoff-bev_lane_speed ci-signoff-bev_grid_speed ci-signoff-struma_bev_speed: speed-sources
 
 $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_JOBS) --only $(or $(CI_SIGNOFF_CHECKS_$*),$(CI_SIGNOFF_CHECKS)) --out build/signoff/$*.ci

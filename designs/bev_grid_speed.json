@@ -70,7 +70,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/bev_grid_func.sdc"
+      "speed/constraints/bev_grid_func.sdc"
     ]
   },
   "goal": {

@@ -71,7 +71,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/bev_lane_func.sdc"
+      "speed/constraints/bev_lane_func.sdc"
     ]
   },
   "goal": {

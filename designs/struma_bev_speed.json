@@ -85,7 +85,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/struma_bev_func.sdc"
+      "speed/constraints/struma_bev_func.sdc"
     ]
   },
   "goal": {

@@ -4,8 +4,8 @@ Struma-BEV design review
 The plan was reviewed against the requirements before design work began, and
 again when later work changed the architecture (DR-11 to DR-14), for the
 release 1.1 change of DROPPED (DR-15 to DR-18), for the release 1.2 power
-recovery (DR-19 to DR-21) and for the release 1.3 area recovery (DR-22 to
-DR-25). Each finding below was shown with a concrete failing case. The fixes
+recovery (DR-19 to DR-21), for the release 1.3 area recovery (DR-22 to
+DR-25) and for the release 1.4 speed grade (DR-26 to DR-29). Each finding below was shown with a concrete failing case. The fixes
 are part of the
 Struma-BEV specification, and the last column names the test or run in this
 repository that covers each one.
@@ -301,6 +301,69 @@ repository that covers each one.
      - ``frozen`` (ports, pin order) of every area level, the pin-side check
        of the floorplan check, global route of the top with no overflow in
        the channels (runs 29, 30)
+   * - DR-26
+     - high
+     - The lane reader takes an output FIFO slot at its read and gets it back
+       when the update pops: with five pipe stages the loop is 8 cycles for
+       8 slots, exactly one read a cycle. A sixth stage makes it 9 cycles,
+       so 256 reads take 288 cycles and the tile period rises from 649 to
+       about 681 cycles against 660, with no other check failing.
+     - The trial at 833 ps showed no lane or grid path that needs a stage
+       (run 32), so the pipe, the crossbar and the drain keep their depth,
+       and the slot loop (8 of 8) and the credit loop (5 of 8 entries) stay
+       as in release 1.3. A stage added later must deepen the FIFOs with it.
+     - ``bench_tile_cycles`` of the speed levels (649); the latency check
+       (11 cycles); the lane unit test's full-rate tile, 256 reads in 256
+       cycles, which fails with the slot returned a cycle late (287 cycles),
+       the FIFO cut to 4 entries or 4 credits a stream
+       (``check-speed-units-fault``)
+   * - DR-27
+     - medium
+     - The outline goals did not follow from one another. A lane of
+       8,100 um2 and a grid of 18,500 um2 both passed release 1.0's ceilings
+       (8,200 and 18,800), but stack to a top of 193.4 x 333.7 um
+       (64,540 um2, 1.73:1), over 64,000 um2 and 1.7; no pair-gap setting
+       passes both.
+     - Lane at most 8,000 um2 and grid at most 18,000 um2, which stack to
+       63,500 um2 at 1.70:1 at release 1.3's widths; the top keeps
+       64,000 um2. The speed levels are sized at 56% from their own cells
+       with release 1.3's 25.5 um pair gaps.
+     - ``die_area_um2`` of the six speed runs, the aspect-ratio, channel and
+       utilization figures of ``checks/figures``
+   * - DR-28
+     - medium
+     - The grid's own run times the update ports with a minimum input delay
+       of zero from the mean clock arrival of its registers, most of them
+       FIFO entries, so about half the entries see a launch earlier than any
+       real one; clocking the entries earlier moves the reference with them
+       (run 28). Release 1.3 already spent 8.13% and 8.45% of cell area on
+       hold buffers before its ECO, above 8%.
+     - The speed grid's minimum input delay on ``upd_valid``, ``upd_cell``
+       and ``upd_data`` is 15 ps, below the 26.4 ps measured flat from the
+       lanes' output registers at FF (``speed/upd_launch.py``), and its
+       sign-off configuration takes the same minimum budget. The partitions'
+       hold repair uses the delay cells, and the port pads were timed again
+       at 833 ps (run 33).
+     - Hold ends before repair and hold-buffer share per level (runs 33 and
+       34); flat hold across every pin at FF and SS with joined wires;
+       cells changed by each ``_speed_eco`` run
+   * - DR-29
+     - low
+     - The figures left inside the top's ports omitted the setup
+       uncertainty: 303, 403 and 606 ps, not 333, 433 and 666 ps. The
+       coefficient copy's gate is enabled from ``s_axis_load_tvalid``, and a
+       gate leaf is clocked ahead of its registers, which leaves little of
+       the 303 ps.
+     - Table corrected in the specification. The gate's leaf ran 190 ps
+       ahead of its registers in the speed top, and its enable missed by
+       42 ps on the global routes; a hold multiplexer with ``tvalid`` as
+       select missed by 108 ps at placement. The copy's gate now opens on
+       registers alone while a first beat is awaited (run 34). The egress
+       gates on ``m_axis_bev_tready`` keep their enables, which the route
+       stage closes.
+     - The trial's list of gate enables (run 32); setup and gating checks of
+       ``struma_bev_speed``; the top unit test's edge counts for the new
+       enable and its faults
 
 The following were recomputed and found sound: the beat and word layout, the
 rotation arithmetic and cell index, one level of forwarding for two and three

@@ -796,6 +796,132 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 50,017
+   * - 32, speed trial, area RTL at 833 ps
+     - ``bev_lane``
+     - ``6_place``
+     - +18.6 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 4,108
+   * - 32, speed trial, area RTL at 833 ps
+     - ``bev_grid``
+     - ``6_place``
+     - +42.4 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 9,063
+   * - 32, speed trial, area RTL at 833 ps
+     - ``struma_bev``
+     - ``6_place``, placed views
+     - -210.6 (ideal clocks)
+     - -3,591.2
+     - not timed
+     - not routed
+     - not routed
+     - 49,835
+   * - 32, speed trial, area RTL at 833 ps
+     - ``bev_lane``
+     - ``final``
+     - +32.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - not measured
+   * - 32, speed trial, area RTL at 833 ps
+     - ``bev_grid``
+     - ``final``
+     - +13.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not measured
+   * - 33, grid update budget 15 ps
+     - ``bev_grid``
+     - ``final``
+     - +23.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not measured
+   * - 33, and delay cells in hold repair
+     - ``bev_grid``
+     - ``final``
+     - +21.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 9,678
+   * - 33, and no port pads
+     - ``bev_grid``
+     - ``final``
+     - +18.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - not measured
+   * - 33, delay cells in hold repair
+     - ``bev_lane``
+     - ``final``
+     - +30.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 4,279
+   * - 34, first speed layout
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +31.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,279
+   * - 34, first speed layout
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +18.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,678
+   * - 34, first RTL iteration
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -42.4
+     - -243.9
+     - not repaired
+     - 0
+     - not routed
+     - not measured
+   * - 34, hold multiplexer on the coefficient copy
+     - ``struma_bev``
+     - ``6_place``, placed views
+     - -107.7 (ideal clocks)
+     - -16,167.3
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - 34, second RTL iteration
+     - ``struma_bev``
+     - ``final``
+     - +22.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 50,387
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
