@@ -90,17 +90,22 @@ proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 }
 
-# Free the delay cells for a partition's hold repair where
-# PARTITION_HOLD_DELAY_CELLS is set. They give about twice the delay of a
-# BUFx2 for the same area, as the top's hold repair finds.
+# Free the delay cells for the hold repair of the partitions named in
+# PARTITION_HOLD_DELAY_CELLS. They give about twice the delay of a BUFx2 for
+# the same area, as the top's hold repair finds, but their output slews can
+# exceed the ECO's 100 ps, which then swaps them for buffers.
+proc hold_delay_cells_used {} {
+  return [expr {[info exists ::env(PARTITION_HOLD_DELAY_CELLS)] && $::level in $::env(PARTITION_HOLD_DELAY_CELLS)}]
+}
+
 proc free_hold_delay_cells {} {
-  if {[info exists ::env(PARTITION_HOLD_DELAY_CELLS)]} {
+  if {[hold_delay_cells_used]} {
     unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   }
 }
 
 proc bar_hold_delay_cells {} {
-  if {[info exists ::env(PARTITION_HOLD_DELAY_CELLS)]} {
+  if {[hold_delay_cells_used]} {
     set_kit_dont_use
   }
 }

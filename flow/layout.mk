@@ -45,7 +45,7 @@ define run_layout
 		$(if $(MACRO_GATE_CELL),MACRO_GATE_CELL=$(MACRO_GATE_CELL)) \
 		$(if $(ROUTE_SETUP_MARGIN),ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)) $(if $(PORT_BUDGETS_ON_WIRES),PORT_BUDGETS_ON_WIRES=1) \
 		$(if $(ROUTE_HOLD_MARGIN),ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN)) \
-		$(if $(PARTITION_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS=1) \
+		$(if $(PARTITION_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS='$(PARTITION_HOLD_DELAY_CELLS)') \
 		taskset -c $(LAYOUT_CPUS) $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2).log $(abspath flow/$(2).tcl) > /dev/null 2>&1 \
 		|| { tail -20 $(abspath $(call layout_dir,$(1)))/$(2).log; exit 1; }
 endef
@@ -133,14 +133,14 @@ abstract-views-%: LAYOUT_FORCE
 # registers, OUTPUT_PORT_BUFFERS=1 buffers a partition's output ports that
 # share their net, and MACRO_GATE_CELL sizes the macro gates and puts them at
 # the leaf buffers they hang beside (flow/clock_tree_lp.tcl).
-# PARTITION_HOLD_DELAY_CELLS=1 lets a partition's hold repair use the delay
-# cells, here and in the route stage.
+# PARTITION_HOLD_DELAY_CELLS names the partitions whose hold repair may use
+# the delay cells, here and in the route stage.
 CLOCK_TREE_SCRIPT ?= clock_tree
 .PRECIOUS: build/%/layout/7_cts.sha build/%/layout/7_cts.odb build/%/layout/8_route.sha build/%/layout/8_route.odb \
 	build/%/layout/9_final.sha build/%/layout/final.odb
 build/%/layout/7_cts.sha: build/%/layout/6_place.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/$(CLOCK_TREE_SCRIPT).tcl \
-		$(if $(filter struma_bev,$*),flow/clock_top.tcl flow/clock_top_gates.tcl $(routed_views),$(if $(CLOCK_GATE_COPIES),flow/clock_top_gates.tcl)),$(if $(CLOCK_GATE_COPIES),gate copies)$(if $(PORT_HOLD_PADS), port pads $(PORT_HOLD_PADS))$(if $(OUTPUT_PORT_BUFFERS), output buffers)$(if $(MACRO_GATE_CELL), macro gate cell $(MACRO_GATE_CELL))$(if $(PARTITION_HOLD_DELAY_CELLS), hold delay cells))
+		$(if $(filter struma_bev,$*),flow/clock_top.tcl flow/clock_top_gates.tcl $(routed_views),$(if $(CLOCK_GATE_COPIES),flow/clock_top_gates.tcl)),$(if $(CLOCK_GATE_COPIES),gate copies)$(if $(PORT_HOLD_PADS), port pads $(PORT_HOLD_PADS))$(if $(OUTPUT_PORT_BUFFERS), output buffers)$(if $(MACRO_GATE_CELL), macro gate cell $(MACRO_GATE_CELL))$(if $(PARTITION_HOLD_DELAY_CELLS), hold delay cells $(PARTITION_HOLD_DELAY_CELLS)))
 
 # The top is laid out on the partitions' routed views from its floorplan on.
 # Every stage of the top sets this itself, because a stage built on the way
@@ -158,7 +158,7 @@ build/%/layout/7_cts.odb: build/%/layout/7_cts.sha
 # reference register on the stage's wires (flow/kit.tcl).
 build/%/layout/8_route.sha: build/%/layout/7_cts.odb LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/route.tcl \
-		$(if $(filter struma_bev,$*),flow/route_top_ports.tcl flow/route_top_hold.tcl),$(if $(ROUTE_SETUP_MARGIN),route setup margin $(ROUTE_SETUP_MARGIN))$(if $(PORT_BUDGETS_ON_WIRES), port budgets on wires)$(if $(TOP_GRID_HOLD_MARGIN), grid hold margin $(TOP_GRID_HOLD_MARGIN))$(if $(ROUTE_HOLD_MARGIN), route hold margin $(ROUTE_HOLD_MARGIN))$(if $(PARTITION_HOLD_DELAY_CELLS), hold delay cells))
+		$(if $(filter struma_bev,$*),flow/route_top_ports.tcl flow/route_top_hold.tcl),$(if $(ROUTE_SETUP_MARGIN),route setup margin $(ROUTE_SETUP_MARGIN))$(if $(PORT_BUDGETS_ON_WIRES), port budgets on wires)$(if $(TOP_GRID_HOLD_MARGIN), grid hold margin $(TOP_GRID_HOLD_MARGIN))$(if $(ROUTE_HOLD_MARGIN), route hold margin $(ROUTE_HOLD_MARGIN))$(if $(PARTITION_HOLD_DELAY_CELLS), hold delay cells $(PARTITION_HOLD_DELAY_CELLS)))
 
 build/%/layout/8_route.odb: build/%/layout/8_route.sha
 	$(call run_layout,$*,route)

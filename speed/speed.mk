@@ -41,15 +41,17 @@ SPEED_PAIR_GAP := $(AREA_PAIR_GAP)
 # Input ports padded for hold once, ahead of their registers
 SPEED_PORT_HOLD_PADS ?= upd_data* upd_cell*
 
-# Delay cells in the partitions' hold repair
-SPEED_HOLD_DELAY_CELLS ?= 1
+# Partitions whose hold repair may use the delay cells. The lane's hold
+# buffers stay under 8% of its cells without them, and with them its ECO
+# swapped 196 delay cells for buffers to meet 100 ps of transition (run 35).
+SPEED_HOLD_DELAY_CELLS ?= bev_grid
 
 # Run targets of the speed folder: area's settings, with the speed ECO
 # constraints and the parasitics of the speed runs
 SPEED_MAKE = $(MAKE) --no-print-directory -C $(SPEED_ROOT) CLOCK_TREE_SCRIPT=clock_tree_lp \
 	PIN_PLACEMENT_DIR=$(abspath $(AREA_PINS)) PIN_PLACEMENT_MOVE=1 TOP_STACK=south TOP_GRID_HOLD_MARGIN=0 \
 	CLOCK_GATE_COPIES=1 PORT_HOLD_PADS='$(SPEED_PORT_HOLD_PADS)' OUTPUT_PORT_BUFFERS=1 MACRO_GATE_CELL=ICGx3_ASAP7_75t_L \
-	GRID_PAIR_GAP=$(SPEED_PAIR_GAP) ECO_SDC_DIR=constraints/eco $(if $(SPEED_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS=1) \
+	GRID_PAIR_GAP=$(SPEED_PAIR_GAP) ECO_SDC_DIR=constraints/eco $(if $(SPEED_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS='$(SPEED_HOLD_DELAY_CELLS)') \
 	ROUTE_SETUP_MARGIN=$(LP_ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(AREA_ROUTE_HOLD_MARGIN) PORT_BUDGETS_ON_WIRES=1 \
 	LAYOUT_THREADS=$(SPEED_THREADS) LAYOUT_CPUS=$(SPEED_CPUS) ECO_THREADS=$(SPEED_THREADS) ECO_CPUS=$(SPEED_CPUS) \
 	$(foreach level,bev_lane bev_grid struma_bev,ECO_PARASITICS_$(level)=$(abspath build/signoff/$(level)_speed/parasitics)) \
