@@ -178,6 +178,13 @@ writes to them or to read-only registers are ignored. If a read and a write of
 one register are taken in the same cycle, the read returns the value from
 before the write.
 
+In release 1.4 the slave takes a read one ``axil_clk`` cycle after it first
+sees ``s_axil_arvalid``: ``s_axil_arready`` is high in the cycle after one in
+which ``s_axil_arvalid`` was high, while no read response waits. A read that
+is held through ``axil_rst_n`` is taken in the first cycle after release, as
+before, and the read data is the register's value at the edge of the take.
+Every other cycle count of this document is the same in release 1.4.
+
 .. list-table::
    :header-rows: 1
 
@@ -387,7 +394,7 @@ What ``ctl_dropped`` counts, and when, depends on the release:
    * - 1.0
      - Every dropped pillar, valid = 0 included
      - 7 cycles later
-   * - 1.1
+   * - 1.1 to 1.4
      - Only pillars with valid = 1 whose cell falls outside the tile
      - 6 cycles later
 

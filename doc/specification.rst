@@ -655,10 +655,11 @@ to the pin.
      - 2000 - 1000 - 60 = 940 ps
 
 Partition ports are registered on both sides, so inside a partition a port path
-is only clock-to-q plus wire, or wire plus setup. Each partition is therefore
-given 60% of the period outside. That share holds the register at the other end
-and the top's wire between them, which is up to about 150 um long for the load
-slices of ``u_lane1`` and ``u_lane3``.
+is only clock-to-q plus wire, or wire plus setup. Each partition therefore
+keeps 250 ps at its side of a boundary, for the port buffer and up to about
+100 um of wire, and gives the rest of the period outside. That share holds
+the register at the other end and the top's wire between them, which is up
+to about 150 um long for the load slices of ``u_lane1`` and ``u_lane3``.
 
 .. list-table::
    :header-rows: 1
@@ -668,13 +669,13 @@ slices of ``u_lane1`` and ``u_lane3``.
      - Output delay, max and min
      - Left inside
    * - func, ``core_clk``
-     - 600 ps, 0 ps
-     - 600 ps, 0 ps
-     - 1000 - 600 - 30 = 370 ps
+     - 750 ps, 0 ps
+     - 750 ps, 0 ps
+     - 1000 - 750 - 30 = 220 ps
    * - shift
-     - 6.0 ns, 0 ns
-     - 6.0 ns, 0 ns
-     - 10000 - 6000 - 30 = 3970 ps
+     - 750 ps, 0 ps
+     - 750 ps, 0 ps
+     - 10000 - 750 - 30 = 9220 ps
 
 The partition budgets are a means of closing each partition alone. The flat
 timing of the top, with each partition's own clock latency, is the check that
@@ -1313,6 +1314,117 @@ ECO, because the grid's views are timed on sign-off's extraction and read
 those paths within 1 ps of flat timing with the wires across the pins joined.
 Flat timing must show hold met across every pin at FF and SS. No size or Vt
 recovery is run after the tree.
+
+Release 1.4: speed grade 1.2 GHz
+--------------------------------
+
+Release 1.4 is the block for the NPU's faster grade, whose core clock runs at
+1.2 GHz: the revision ``speed`` and its hold and transition ECO,
+``speed_eco``. Function, ports, register map, macros, clock gating,
+floorplan plan, pin edges and pin order, scan plan and supply plan are
+release 1.3's. The goals are at most 8,000 um2 for a lane, 18,000 um2 for the
+grid and 64,000 um2 for the top, release 1.0's slot in the NPU, with the die
+in 1.5 to 1.7:1 and every partition at 56 +- 2% utilization, at most 90 mW in
+the grid and 165 mW at the top on the workload at TT at 833 ps, and the
+static drop shared as 1.2% in each partition and 1.8% in the top.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.3
+     - Release 1.4
+   * - ``core_clk``
+     - 1000 ps
+     - 833 ps
+   * - ``lite_clk``, ``core_clk`` divided by two
+     - 2000 ps
+     - 1666 ps
+   * - Setup uncertainty, hold uncertainty, transition
+     - 30 and 60 ps, 5 ps, 140 ps (10 ps and 100 ps after the ECO)
+     - the same
+   * - Load stream, left inside
+     - 1000 - 500 - 30 = 470 ps
+     - 833 - 500 - 30 = 303 ps
+   * - Output stream, left inside
+     - 1000 - 400 - 30 = 570 ps
+     - 833 - 400 - 30 = 403 ps
+   * - AXI4-Lite, left inside
+     - 2000 - 1000 - 60 = 940 ps
+     - 1666 - 1000 - 60 = 606 ps
+   * - Partition port delays, func and shift
+     - 750 ps
+     - 583 ps
+   * - Grid's minimum input delay on ``upd_valid``, ``upd_cell``, ``upd_data``
+     - 0 ps
+     - 15 ps
+   * - Scan ports in functional mode, external delay
+     - 500 ps
+     - 100 ps (500 ps in shift)
+   * - Port registers about their mean clock arrival, every corner
+     - 50 ps
+     - 41.7 ps
+
+The top's port budgets stay in nanoseconds, because they are the neighbours'
+own delays. Each partition keeps 250 ps at its side of a boundary, as at
+1.0 GHz, which leaves the top 333 ps for its wires between two partitions,
+303 ps after the uncertainty. The tile period and the read-to-write latency
+stay in cycles: at most 660 cycles per full conflict-free tile (550 ns) and at
+most 16 cycles from sweep-buffer read to grid write.
+
+The grid's update ports are timed from the real launch. Their source is a
+lane's output register, so the earliest update reaches a grid pin one lane
+clock-to-output and one channel wire after the lane's clock, which the top's
+tree brings about 16 ps ahead of the mean arrival at the grid's registers.
+Measured flat on release 1.3's routed top at FF, the earliest update arrives
+26.4 ps after that mean. The grid's minimum input delay of 15 ps keeps 11.4 ps
+of it for the speed top's own tree, and flat timing of the top with the wires
+across the pins joined must show hold met at every pin. A minimum delay of 0
+times the FIFO entries clocked after the mean against a launch that never
+comes, and pads them for it.
+
+The scan ports carry data only while ``scan_en`` is high, when the tester
+drives ``scan_in`` and samples ``scan_out`` at the shift clock. The shift mode
+times them with the tester's 500 ps. The functional mode keeps a nominal
+100 ps outside, so that every port stays timed, because 500 ps of an 833 ps
+cycle leaves too little for the wire from the northern lanes' chains to the
+scan pins on the south edge.
+
+RTL
+~~~
+
+The reason for each RTL change is a path at placement. Release 1.3's RTL,
+synthesized and placed at 833 ps, meets 833 ps at placement in the lane
+(+18.6 ps) and in the grid (+42.4 ps), and the top fails only on the
+AXI4-Lite read address and on the scan ports in functional mode (run 32).
+The lane and the grid therefore keep release 1.3's RTL, and no register stage
+is added to the rotation pipes, the crossbar or the drain. The read-to-write
+latency stays 11 cycles and the tile period 649 cycles, and the output FIFO's
+slot loop and the grid's credit loop stay as in release 1.3: 8 cycles for 8
+slots, and 5 of 8 entries.
+
+The AXI4-Lite slave takes a read one ``axil_clk`` cycle after it first sees
+``s_axil_arvalid``. It registers ``s_axil_araddr`` on every edge and raises
+``s_axil_arready`` in the next cycle, so the register map's read multiplexer
+starts from a register and has the whole lite cycle, and the read data is
+still captured at the take. The address is stable while ``arvalid`` waits,
+and ``rvalid`` stays high for at least one cycle after each take, so the
+registered address always belongs to the request that ``arready`` accepts.
+The two registers are not reset, so a read held through ``axil_rst_n`` is
+still taken in the first cycle after release.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 1.3's structure and 100 ps at every clock pin at SS.
+The partitions' hold repair may use the kit's delay cells, as the top's
+always has, because they give about twice a ``BUFx2``'s delay for the same
+area (run 33). The speed base must leave room for its ECO: hold buffers at
+most 8% of a partition's cell area and 6% of the top's before the ECO, 10%
+and 8% after it.
 
 Verification
 ------------

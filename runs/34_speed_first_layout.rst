@@ -111,3 +111,10 @@ partitions' views timed on their sign-off extraction. The bench passes its
 16 items on the second iteration at 833 ps, and the unit tests count the
 coefficient gate's edges against ``ready_q & tile_first`` and fail on each of
 its faults (``check-speed-units-fault``).
+
+The top's sign-off run on this layout (every check but ``levels`` and
+``record``, since the lane was laid out again meanwhile) failed ``sdc`` on
+the scan ports in functional mode: a maximum delay of 0 is not a budget.
+They now keep a nominal 100 ps in functional mode, for which the worst scan
+path had 160 ps to spare at 0, and 500 ps in scan shift; the ``sdc`` check
+then passed alone (23 of 23 items).

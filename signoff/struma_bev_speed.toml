@@ -56,6 +56,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# In functional mode the scan ports carry no data and keep a nominal budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # drivers and loads of every port
 [[timing.port]]
 name = ["*"]

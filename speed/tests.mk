@@ -30,3 +30,12 @@ check-speed-units-fault: speed-sources
 	GATE_FAULT_DIR=$(abspath $(SPEED_VERIF)/gate_faults) bash $(SPEED_ROOT)/tests/unit/gate_faults.sh
 	ENTRY_FAULT_DIR=$(abspath $(SPEED_VERIF)/entry_faults) bash $(SPEED_ROOT)/tests/unit/entry_faults.sh
 	RATE_FAULT_DIR=$(abspath $(SPEED_VERIF)/rate_faults) bash $(SPEED_ROOT)/tests/unit/lane/rate_faults.sh
+
+# Mutants that survive the speed levels' sign-off benches. The lane and grid
+# RTL are area's, and the speed runs draw the same survivors, so each runs
+# through its unit test as an edit of a copy of the speed RTL by the area
+# script.
+.PHONY: check-speed-survivors
+check-speed-survivors: speed-sources
+	@rm -rf $(SPEED_VERIF)/survivors
+	SURVIVOR_ROOT=$(SPEED_ROOT) SURVIVOR_DIR=$(abspath $(SPEED_VERIF)/survivors) bash area/survivors.sh

@@ -15,9 +15,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Scan port budget
 # The tester drives scan_in and samples scan_out only while scan_en is high,
-# so in this mode the ports carry no data and are timed with no delay outside.
+# so in this mode the ports carry no data and keep a nominal 100 ps outside.
 # The shift mode keeps their 500 ps. At 833 ps, 500 ps would leave too little
 # for the wire from the northern lanes to the scan pins on the south edge.
-set scan_port_delay 0
+set scan_port_delay 100
 
 source [file join [file dirname [info script]] struma_bev_common.sdc]
