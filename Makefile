@@ -88,7 +88,10 @@ PROJECT_CHECKS_1.2 := equivalence-lp floorplan-check-lp checks-lp checks-lp_eco 
 	check-power-breakdown-lp
 PROJECT_CHECKS_1.3 := equivalence-area floorplan-check-area checks-area checks-area_eco check-eco-room-area \
 	check-eco-grid-area_eco check-area check-power-breakdown-area check-power-breakdown-area_eco census-synth stack-range
-PROJECT_CHECKS_all := $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2) $(PROJECT_CHECKS_1.3)
+PROJECT_CHECKS_1.4 := equivalence-speed floorplan-check-speed checks-speed checks-speed_eco check-eco-room-speed \
+	check-eco-grid-speed_eco check-speed check-speed-units-fault check-power-breakdown-speed \
+	check-power-breakdown-speed_eco check-speed-survivors stack-range
+PROJECT_CHECKS_all := $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2) $(PROJECT_CHECKS_1.3) $(PROJECT_CHECKS_1.4)
 PROJECT_CHECKS ?= $(PROJECT_CHECKS_$(RELEASE))
 
 # Build steps that come before each run

@@ -116,3 +116,12 @@ equivalence-speed: speed-sources
 
 floorplan-check-speed: speed-sources
 	$(SPEED_MAKE) floorplan-check
+
+# Pictures of the routed speed top and of the speed grid's congestion after
+# the tree, beside the earlier releases' in doc/images
+.PHONY: speed-images
+speed-images: speed-top
+	$(SPEED_MAKE) build/struma_bev/layout/final.png build/bev_grid/layout/8_congestion.png
+	@mkdir -p doc/images
+	cp $(SPEED_BUILD)/struma_bev/layout/final.png doc/images/routed_top_speed.png
+	cp $(SPEED_BUILD)/bev_grid/layout/8_congestion.png doc/images/grid_congestion_speed.png
