@@ -24,7 +24,7 @@ CHECKS_FIGURES_ARGS ?=
 CHECKS_MODELS = $(addprefix --model ,$(wildcard model/macros/*.sv))
 CHECKS_SCAN = python3 checks/scan_shift/scan_shift.py
 CHECKS_SCAN_FAULTS = build/checks/scan_shift/fault
-CHECKS_REVISIONS := base eco fix fix_eco lp lp_eco area area_eco
+CHECKS_REVISIONS := base eco fix fix_eco lp lp_eco area area_eco speed speed_eco
 
 # Output folder of a check on a revision, and a level's database or run
 checks_out = $(CHECKS_DIR)/$(1)$(if $(filter base,$(2)),,_$(2))
@@ -114,9 +114,15 @@ check-eco-room-area:
 	python3 checks/eco_room/eco_room.py --revision area --signoff-dir $(CHECKS_SIGNOFF) --views-dir $(CHECKS_BUILD) \
 		--jobs $(CHECKS_JOBS) --out $(CHECKS_DIR)/eco_room_area
 
+# Room for the ECO on the routed speed levels, with the speed constraints
+.PHONY: check-eco-room-speed
+check-eco-room-speed:
+	python3 checks/eco_room/eco_room.py --revision speed --signoff-dir $(CHECKS_SIGNOFF) --views-dir $(CHECKS_BUILD) \
+		--jobs $(CHECKS_JOBS) --out $(CHECKS_DIR)/eco_room_speed
+
 # Supply nets of each level of an ECO revision against the database it
 # started from
-CHECKS_GRID_REVISIONS := lp_eco area_eco
+CHECKS_GRID_REVISIONS := lp_eco area_eco speed_eco
 
 define checks_grid
 

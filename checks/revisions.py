@@ -20,29 +20,37 @@ LEVEL_REVISIONS = {
     "lp_eco": dict.fromkeys(LEVELS, "lp_eco"),
     "area": dict.fromkeys(LEVELS, "area"),
     "area_eco": dict.fromkeys(LEVELS, "area_eco"),
+    "speed": dict.fromkeys(LEVELS, "speed"),
+    "speed_eco": dict.fromkeys(LEVELS, "speed_eco"),
 }
 REVISIONS = list(LEVEL_REVISIONS)
 
 # Folder of a revision's own databases under BUILD/LEVEL, and the project
-# folder under BUILD whose build holds them. The lp and area revisions are
-# laid out in project folders of their own, so their levels sit under
-# BUILD/lp/build and BUILD/area/build.
+# folder under BUILD whose build holds them. The lp, area and speed revisions
+# are laid out in project folders of their own, so their levels sit under
+# BUILD/lp/build, BUILD/area/build and BUILD/speed/build.
 OWN_FOLDERS = {"base": "layout", "eco": "eco", "fix": "fix", "fix_eco": "fix_eco", "lp": "layout", "lp_eco": "eco",
-               "area": "layout", "area_eco": "eco"}
+               "area": "layout", "area_eco": "eco", "speed": "layout", "speed_eco": "eco"}
 ROOTS = {"lp": os.path.join("lp", "build"), "lp_eco": os.path.join("lp", "build"),
-         "area": os.path.join("area", "build"), "area_eco": os.path.join("area", "build")}
+         "area": os.path.join("area", "build"), "area_eco": os.path.join("area", "build"),
+         "speed": os.path.join("speed", "build"), "speed_eco": os.path.join("speed", "build")}
 FOLDERS = {revision: {level: OWN_FOLDERS[owner] for level, owner in owners.items()}
            for revision, owners in LEVEL_REVISIONS.items()}
 SDC_DIRS = {"base": "constraints", "eco": "eco", "fix": "constraints", "fix_eco": "eco", "lp": "constraints",
-            "lp_eco": "eco", "area": "constraints", "area_eco": "eco"}
+            "lp_eco": "eco", "area": "constraints", "area_eco": "eco", "speed": os.path.join("speed", "constraints"),
+            "speed_eco": os.path.join("speed", "constraints", "eco")}
+
+# Revisions after the hold and transition ECO, which run with its aging
+# margin and are held to its limits
+HOLD_ECOS = {"eco", "fix_eco", "lp_eco", "area_eco", "speed_eco"}
 
 # Revision that each ECO starts from, and its limit on cells added, resized
 # or moved, as a share of the start's cells
 STARTS = {"eco": ("base", 3.0), "fix": ("base", 0.5), "fix_eco": ("fix", 3.0), "lp_eco": ("lp", 3.0),
-          "area_eco": ("area", 3.0)}
+          "area_eco": ("area", 3.0), "speed_eco": ("speed", 3.0)}
 
 # Revisions in which every macro clock pin has a clock gate of its own
-GATED_MACRO_CLOCKS = {"lp", "lp_eco", "area", "area_eco"}
+GATED_MACRO_CLOCKS = {"lp", "lp_eco", "area", "area_eco", "speed", "speed_eco"}
 
 
 def project_build(build, revision):

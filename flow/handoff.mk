@@ -3,7 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ECO_ROOT ?= build
 HANDOFF_ECO_SIGNOFF ?= signoff
-HANDOFF_REVISIONS := base eco fix fix_eco lp lp_eco area area_eco
+HANDOFF_REVISIONS := base eco fix fix_eco lp lp_eco area area_eco speed speed_eco
 HANDOFF_LEVELS := bev_lane bev_grid struma_bev
 HANDOFF_PARTITIONS := bev_lane bev_grid
 HANDOFF_CORNERS := SS TT FF
@@ -35,7 +35,14 @@ handoff_final_area = $(shell python3 checks/revisions.py area database $(1) --bu
 handoff_final_area_eco = $(shell python3 checks/revisions.py area_eco database $(1) --build-dir $(HANDOFF_LP_BUILD))
 handoff_signoff_area = signoff/$(1)_area.toml
 handoff_signoff_area_eco = signoff/$(1)_area_eco.toml
-handoff_build = $(if $(filter lp lp_eco area area_eco,$(1)),$(shell python3 checks/revisions.py $(1) build --build-dir $(HANDOFF_LP_BUILD)),build)
+handoff_final_speed = $(shell python3 checks/revisions.py speed database $(1) --build-dir $(HANDOFF_LP_BUILD))
+handoff_final_speed_eco = $(shell python3 checks/revisions.py speed_eco database $(1) --build-dir $(HANDOFF_LP_BUILD))
+handoff_signoff_speed = signoff/$(1)_speed.toml
+handoff_signoff_speed_eco = signoff/$(1)_speed_eco.toml
+handoff_build = $(if $(filter lp lp_eco area area_eco speed speed_eco,$(1)),$(shell python3 checks/revisions.py $(1) build --build-dir $(HANDOFF_LP_BUILD)),build)
+
+# SDC that the speed ECO's constraints source from outside their own folder
+handoff_sdc_speed_eco = $(wildcard speed/constraints/*.sdc) eco/aging.sdc
 
 # Files of one level's hand-off folder
 handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
@@ -46,7 +53,8 @@ handoff_inputs = $(call handoff_final_$(1),$(2))/final.odb $(call handoff_final_
 	$(call handoff_final_$(1),$(2))/final.v \
 	$(if $(call handoff_partition,$(2)),$(foreach view,$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib),$(call handoff_final_$(1),$(2))/routed/$(view)), \
 		$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$(1)/work/$(partition)/views.sha)) \
-	$(wildcard constraints/*.sdc) flow/handoff.tcl flow/handoff_modes.py flow/kit.tcl tools/layout_hooks.tcl /opt/signoff/sdc.tcl
+	$(wildcard constraints/*.sdc) $(handoff_sdc_$(1)) flow/handoff.tcl flow/handoff_modes.py flow/kit.tcl \
+	tools/layout_hooks.tcl /opt/signoff/sdc.tcl
 
 .PHONY: hand-off $(addprefix hand-off-,$(HANDOFF_REVISIONS)) hand-off-fault HANDOFF_FORCE
 HANDOFF_FORCE:
@@ -137,6 +145,23 @@ $(HANDOFF_DIR)/area_eco/work/bev_lane/inputs.sha: $(call handoff_layout,area-eco
 $(HANDOFF_DIR)/area_eco/work/bev_grid/inputs.sha: $(call handoff_layout,area-eco-grid)
 $(HANDOFF_DIR)/area_eco/work/struma_bev/inputs.sha: $(call handoff_layout,area-eco-top) \
 	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/area_eco/work/$(partition)/views.sha)
+
+# The speed revisions take theirs from the speed folder's build, made there
+# by speed/speed.mk
+$(HANDOFF_DIR)/speed/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,speed,$*,$@)
+
+$(HANDOFF_DIR)/speed_eco/work/%/inputs.sha: HANDOFF_FORCE
+	$(call handoff_stamp,speed_eco,$*,$@)
+
+$(HANDOFF_DIR)/speed/work/bev_lane/inputs.sha: $(call handoff_layout,speed-lane)
+$(HANDOFF_DIR)/speed/work/bev_grid/inputs.sha: $(call handoff_layout,speed-grid)
+$(HANDOFF_DIR)/speed/work/struma_bev/inputs.sha: $(call handoff_layout,speed-top) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/speed/work/$(partition)/views.sha)
+$(HANDOFF_DIR)/speed_eco/work/bev_lane/inputs.sha: $(call handoff_layout,speed-eco-lane)
+$(HANDOFF_DIR)/speed_eco/work/bev_grid/inputs.sha: $(call handoff_layout,speed-eco-grid)
+$(HANDOFF_DIR)/speed_eco/work/struma_bev/inputs.sha: $(call handoff_layout,speed-eco-top) \
+	$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/speed_eco/work/$(partition)/views.sha)
 
 # Run one hand-off session: revision, level, step, extra environment
 define handoff_session

@@ -163,7 +163,7 @@ def main():
     parser.add_argument("--views-dir", default="build", help="build root of the partitions' routed Liberty views")
     parser.add_argument("--revision", choices=revisions.REVISIONS, default="base",
                         help="the routed revision that the ECO would start from: picks its runs and views")
-    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--sdc-dir", help="the revision's constraints unless given")
     parser.add_argument("--levels", nargs="+", default=PARTITIONS + [TOP])
     parser.add_argument("--slew-limit", type=float, default=100.0, help="the ECO's max transition, ps")
     parser.add_argument("--hold-margin", type=float, default=5.0, help="extra hold uncertainty of the ECO, ps")
@@ -172,7 +172,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     arguments = parser.parse_args()
+    if arguments.sdc_dir is None:
+        arguments.sdc_dir = revisions.SDC_DIRS[arguments.revision]
     os.makedirs(arguments.out, exist_ok=True)
+    say(f"revision {arguments.revision}, constraints in {arguments.sdc_dir}/")
 
     try:
         tasks = {}

@@ -29,6 +29,7 @@ ASPECT_RATIO = (1.5, 1.7)
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 32.0
 HOLD_AREA_MAX_PCT = {"bev_lane": 10.0, "bev_grid": 10.0, TOP: 8.0}
+HOLD_AREA_BEFORE_ECO_MAX_PCT = {"speed": {"bev_lane": 8.0, "bev_grid": 8.0, TOP: 6.0}}
 SKEW_PERIOD_SHARE = 0.05
 SKEW_FLOOR_PS = 30.0
 
@@ -329,6 +330,11 @@ def clock_path_limits(sdc_dir, level, mode):
     return min(limits) if limits else None
 
 
+def limit_text(value):
+    """A limit in whole units, or to a tenth where it falls between them"""
+    return f"{value:.0f}" if abs(value - round(value)) < 0.05 else f"{value:.1f}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the targets that sign-off does not.")
     parser.add_argument("--stage", choices=["placed", "final"], default="final")
@@ -339,7 +345,8 @@ def main():
     parser.add_argument("--sdc-dir", help="the revision's constraints unless given")
     parser.add_argument("--revision", choices=revisions.REVISIONS, default="base",
                         help="picks each level's database and sign-off run. After a hold ECO the hold-buffer area is "
-                             "held to its limit, and after any ECO the cells changed.")
+                             "held to its limit, and after any ECO the cells changed. Some revisions hold the "
+                             "hold-buffer area to a limit before the ECO too.")
     parser.add_argument("--hold-pattern", default=r"^hold(_port_)?[0-9]+$",
                         help="name of a hold buffer: the repair's, and the delay cells of padded ports")
     parser.add_argument("--out", default="build/checks/figures")
@@ -349,7 +356,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     revision = arguments.revision
     eco = revision != "base"
-    hold_eco = revisions.SDC_DIRS[revision] == "eco"
+    hold_eco = revision in revisions.HOLD_ECOS
     gated = revision in revisions.GATED_MACRO_CLOCKS
     if eco and arguments.stage == "placed":
         parser.error("an ECO revision is judged on its final databases")
@@ -523,6 +530,9 @@ def main():
                   f"pattern {arguments.hold_pattern}", False)
         elif hold_eco:
             judge(level, "hold-buffer area (%)", value, f"at most {limit:.0f} after the ECO", share <= limit)
+        elif revision in HOLD_AREA_BEFORE_ECO_MAX_PCT:
+            limit = HOLD_AREA_BEFORE_ECO_MAX_PCT[revision][level]
+            judge(level, "hold-buffer area (%)", value, f"at most {limit:.0f} before the ECO", share <= limit)
         else:
             rows.append((level, "hold-buffer area, base (%)", value, f"at most {limit:.0f} after the ECO", "note"))
 
@@ -611,10 +621,10 @@ def main():
                 say(f"{clock} {mode} {corner}: {farthest} is {spread:.1f} ps from the mean of {mean:.1f} ps")
             if placed:
                 rows.append(("all", f"port registers {clock} {mode} {corner} from mean (ps)", f"{spread:.1f}",
-                             f"at most {bound:.0f}", "no tree"))
+                             f"at most {limit_text(bound)}", "no tree"))
             else:
                 judge("all", f"port registers {clock} {mode} {corner} from mean (ps)", f"{spread:.1f}",
-                      f"at most {bound:.0f}", passed)
+                      f"at most {limit_text(bound)}", passed)
 
         # Clock-path slew
         slews = result["clock_slews"]

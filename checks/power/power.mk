@@ -39,7 +39,7 @@ check-power-breakdown-fault:
 
 # Revisions whose three levels each have a run of their own, into
 # build/checks/power_REVISION
-POWER_REVISIONS := eco lp lp_eco area area_eco
+POWER_REVISIONS := eco lp lp_eco area area_eco speed speed_eco
 
 define power_revision
 .PHONY: check-power-breakdown-$(1)

@@ -69,6 +69,33 @@ def configured_sources(config, rail):
     return [(float(x), float(y)) for _layer, x, y in points]
 
 
+def configured_limit(config):
+    """The top's share of the static drop, % of the supply, from the configuration or a file that it includes"""
+    pending = [config]
+    seen = []
+    while pending:
+        path = pending.pop(0)
+        if not os.path.isfile(path):
+            raise CheckError(f"missing input: {path}")
+        seen.append(path)
+        with open(path, "rb") as handle:
+            try:
+                settings = tomllib.load(handle)
+            except tomllib.TOMLDecodeError as error:
+                raise CheckError(f"{path}: {error}")
+        limit = settings.get("limits", {}).get("ir_drop_pct")
+        if limit is not None:
+            if not isinstance(limit, (int, float)) or limit <= 0:
+                raise CheckError(f"unparsed ir_drop_pct {limit!r} in {path}")
+            return float(limit), path
+
+        # Included files are named from the project folder, one above the configuration's
+        included = settings.get("include", [])
+        root = os.path.dirname(os.path.dirname(os.path.abspath(config)))
+        pending += [os.path.join(root, item) for item in ([included] if isinstance(included, str) else included)]
+    raise CheckError(f"no [limits] ir_drop_pct in {', '.join(seen)}")
+
+
 def partition_lefs(config):
     with open(config, "rb") as handle:
         settings = tomllib.load(handle)
@@ -190,7 +217,8 @@ def main():
     parser.add_argument("--sources", help="a file of x, y lines to use as sources in place of the configuration's")
     parser.add_argument("--source-size", type=float, default=1.6, help="side of each source square, um")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--limit-pct", type=float, default=2.0, help="the top's share of the drop, % of the supply")
+    parser.add_argument("--limit-pct", type=float,
+                        help="the top's share of the drop, %% of the supply: the configuration's ir_drop_pct unless given")
     parser.add_argument("--whole-pins", action="store_true",
                         help="feed each partition at its pins' midpoints, as sign-off's run does")
     parser.add_argument("--out", default="build/checks/top_ir")
@@ -203,6 +231,11 @@ def main():
     try:
         if not os.path.isfile(arguments.database):
             raise CheckError(f"missing input: {arguments.database}")
+        if arguments.limit_pct is None:
+            arguments.limit_pct, limit_file = configured_limit(arguments.config)
+            say(f"limit {arguments.limit_pct:g}% of the supply, ir_drop_pct of {limit_file}")
+        else:
+            say(f"limit {arguments.limit_pct:g}% of the supply, given")
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {rail: pool.submit(run_rail, rail, arguments) for rail in arguments.rails}
             results = {}
