@@ -91,7 +91,7 @@ PROJECT_CHECKS_1.3 := equivalence-area floorplan-check-area checks-area checks-a
 PROJECT_CHECKS_1.4 := equivalence-speed floorplan-check-speed checks-speed checks-speed_eco check-eco-room-speed \
 	check-eco-grid-speed_eco check-speed check-speed-units-fault check-power-breakdown-speed \
 	check-power-breakdown-speed_eco check-speed-survivors stack-range
-PROJECT_CHECKS_all := $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2) $(PROJECT_CHECKS_1.3) $(PROJECT_CHECKS_1.4)
+PROJECT_CHECKS_all := $(sort $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2) $(PROJECT_CHECKS_1.3) $(PROJECT_CHECKS_1.4))
 PROJECT_CHECKS ?= $(PROJECT_CHECKS_$(RELEASE))
 
 # Build steps that come before each run
