@@ -312,8 +312,8 @@ repository that covers each one.
        (run 32), so the pipe, the crossbar and the drain keep their depth,
        and the slot loop (8 of 8) and the credit loop (5 of 8 entries) stay
        as in release 1.3. A stage added later must deepen the FIFOs with it.
-     - ``bench_tile_cycles`` of the speed levels (649); the latency check
-       (11 cycles); the lane unit test's full-rate tile, 256 reads in 256
+     - ``bench_tile_cycles`` of the speed levels (649, run 36); the latency
+       check (11 cycles); the lane unit test's full-rate tile, 256 reads in 256
        cycles, which fails with the slot returned a cycle late (287 cycles),
        the FIFO cut to 4 entries or 4 credits a stream
        (``check-speed-units-fault``)
@@ -329,7 +329,8 @@ repository that covers each one.
        64,000 um2. The speed levels are sized at 56% from their own cells
        with release 1.3's 25.5 um pair gaps.
      - ``die_area_um2`` of the six speed runs, the aspect-ratio, channel and
-       utilization figures of ``checks/figures``
+       utilization figures of ``checks/figures`` (run 36: 7,673.8, 16,766.8
+       and 60,529.4 um2, 1.62:1, channels of 9.86 to 9.92 um)
    * - DR-28
      - medium
      - The grid's own run times the update ports with a minimum input delay
@@ -341,12 +342,13 @@ repository that covers each one.
      - The speed grid's minimum input delay on ``upd_valid``, ``upd_cell``
        and ``upd_data`` is 15 ps, below the 26.4 ps measured flat from the
        lanes' output registers at FF (``speed/upd_launch.py``), and its
-       sign-off configuration takes the same minimum budget. The partitions'
-       hold repair uses the delay cells, and the port pads were timed again
-       at 833 ps (run 33).
+       sign-off configuration takes the same minimum budget. The grid's hold
+       repair uses the delay cells, the lane's does not (run 35), and the
+       port pads were timed again at 833 ps (run 33).
      - Hold ends before repair and hold-buffer share per level (runs 33 and
-       34); flat hold across every pin at FF and SS with joined wires;
-       cells changed by each ``_speed_eco`` run
+       34; 6.68%, 7.22% and 4.21% in run 36); flat hold across every pin at
+       FF and SS with joined wires (+6.4 and +18.2 ps, run 36); cells
+       changed by each ``_speed_eco`` run (1.97%, 2.10% and 1.60%)
    * - DR-29
      - low
      - The figures left inside the top's ports omitted the setup
@@ -362,7 +364,7 @@ repository that covers each one.
        gates on ``m_axis_bev_tready`` keep their enables, which the route
        stage closes.
      - The trial's list of gate enables (run 32); setup and gating checks of
-       ``struma_bev_speed``; the top unit test's edge counts for the new
+       ``struma_bev_speed`` (run 36); the top unit test's edge counts for the new
        enable and its faults
 
 The following were recomputed and found sound: the beat and word layout, the

@@ -1420,9 +1420,11 @@ Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
 The tree keeps release 1.3's structure and 100 ps at every clock pin at SS.
-The partitions' hold repair may use the kit's delay cells, as the top's
-always has, because they give about twice a ``BUFx2``'s delay for the same
-area (run 33). The speed base must leave room for its ECO: hold buffers at
+The grid's hold repair uses the kit's delay cells, as the top's always has,
+because they give about twice a ``BUFx2``'s delay for the same area (run 33).
+The lane's uses buffers alone, because its ECO's 100 ps transition limit
+swapped its delay cells for buffers and took it over 3% of cells changed
+(run 35). The speed base must leave room for its ECO: hold buffers at
 most 8% of a partition's cell area and 6% of the top's before the ECO, 10%
 and 8% after it.
 
