@@ -79,6 +79,33 @@ bev_grid_lp_eco,setup_slack_ns,0.00933
 bev_grid_lp_eco,synth_cells,29946
 bev_grid_lp_eco,timed_endpoints,33742
 bev_grid_lp_eco,wire_length_um,372282
+bev_grid_speed,bench_tile_cycles,649
+bev_grid_speed,cell_area_um2,5108.21
+bev_grid_speed,core_area_um2,16190.2
+bev_grid_speed,die_area_um2,16766.8
+bev_grid_speed,excepted_endpoints,0
+bev_grid_speed,exceptions,2
+bev_grid_speed,hold_slack_ns,0.01022
+bev_grid_speed,period_ns,0.833
+bev_grid_speed,power_mw,82.5205
+bev_grid_speed,setup_slack_ns,0.018757
+bev_grid_speed,synth_cells,19891
+bev_grid_speed,timed_endpoints,34268
+bev_grid_speed,wire_length_um,337876
+bev_grid_speed_eco,bench_tile_cycles,649
+bev_grid_speed_eco,cell_area_um2,5128.17
+bev_grid_speed_eco,changed_cells_pct,2.1043
+bev_grid_speed_eco,core_area_um2,16190.2
+bev_grid_speed_eco,die_area_um2,16766.8
+bev_grid_speed_eco,excepted_endpoints,0
+bev_grid_speed_eco,exceptions,2
+bev_grid_speed_eco,hold_slack_ns,0.005706
+bev_grid_speed_eco,period_ns,0.833
+bev_grid_speed_eco,power_mw,82.556
+bev_grid_speed_eco,setup_slack_ns,0.019052
+bev_grid_speed_eco,synth_cells,19891
+bev_grid_speed_eco,timed_endpoints,34268
+bev_grid_speed_eco,wire_length_um,338151
 bev_lane,bench_tile_cycles,649
 bev_lane,cell_area_um2,2247.23
 bev_lane,core_area_um2,7663.16
@@ -187,6 +214,33 @@ bev_lane_lp_eco,setup_slack_ns,0.034513
 bev_lane_lp_eco,synth_cells,11733
 bev_lane_lp_eco,timed_endpoints,12584
 bev_lane_lp_eco,wire_length_um,80597.4
+bev_lane_speed,bench_tile_cycles,649
+bev_lane_speed,cell_area_um2,2210.39
+bev_lane_speed,core_area_um2,7298.68
+bev_lane_speed,die_area_um2,7673.79
+bev_lane_speed,excepted_endpoints,0
+bev_lane_speed,exceptions,2
+bev_lane_speed,hold_slack_ns,0.007695
+bev_lane_speed,period_ns,0.833
+bev_lane_speed,power_mw,15.1185
+bev_lane_speed,setup_slack_ns,0.0319
+bev_lane_speed,synth_cells,9394
+bev_lane_speed,timed_endpoints,12784
+bev_lane_speed,wire_length_um,75738.6
+bev_lane_speed_eco,bench_tile_cycles,649
+bev_lane_speed_eco,cell_area_um2,2228.95
+bev_lane_speed_eco,changed_cells_pct,1.96671
+bev_lane_speed_eco,core_area_um2,7298.68
+bev_lane_speed_eco,die_area_um2,7673.79
+bev_lane_speed_eco,excepted_endpoints,0
+bev_lane_speed_eco,exceptions,2
+bev_lane_speed_eco,hold_slack_ns,0.005902
+bev_lane_speed_eco,period_ns,0.833
+bev_lane_speed_eco,power_mw,15.131
+bev_lane_speed_eco,setup_slack_ns,0.0322
+bev_lane_speed_eco,synth_cells,9394
+bev_lane_speed_eco,timed_endpoints,12784
+bev_lane_speed_eco,wire_length_um,75880.4
 struma_bev,bench_tile_cycles,649
 struma_bev,cell_area_um2,2980.02
 struma_bev,core_area_um2,61685.4
@@ -302,3 +356,32 @@ struma_bev_lp_eco,setup_slack_ns,0.03711
 struma_bev_lp_eco,synth_cells,10752
 struma_bev_lp_eco,timed_endpoints,19406
 struma_bev_lp_eco,wire_length_um,256769
+struma_bev_speed,bench_tile_cycles,649
+struma_bev_speed,cell_area_um2,2766.54
+struma_bev_speed,core_area_um2,58360.6
+struma_bev_speed,die_area_um2,60529.4
+struma_bev_speed,excepted_endpoints,8
+struma_bev_speed,exceptions,6
+struma_bev_speed,hold_slack_ns,0.0064
+struma_bev_speed,max_delays_ns,2.499
+struma_bev_speed,period_ns,0.833
+struma_bev_speed,power_mw,152.59
+struma_bev_speed,setup_slack_ns,0.017218
+struma_bev_speed,synth_cells,9881
+struma_bev_speed,timed_endpoints,19482
+struma_bev_speed,wire_length_um,233865
+struma_bev_speed_eco,bench_tile_cycles,649
+struma_bev_speed_eco,cell_area_um2,2783.98
+struma_bev_speed_eco,changed_cells_pct,1.60124
+struma_bev_speed_eco,core_area_um2,58360.6
+struma_bev_speed_eco,die_area_um2,60529.4
+struma_bev_speed_eco,excepted_endpoints,8
+struma_bev_speed_eco,exceptions,6
+struma_bev_speed_eco,hold_slack_ns,0.006029
+struma_bev_speed_eco,max_delays_ns,2.499
+struma_bev_speed_eco,period_ns,0.833
+struma_bev_speed_eco,power_mw,152.69
+struma_bev_speed_eco,setup_slack_ns,0.010219
+struma_bev_speed_eco,synth_cells,9881
+struma_bev_speed_eco,timed_endpoints,19482
+struma_bev_speed_eco,wire_length_um,234270

@@ -922,6 +922,69 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 50,387
+   * - 35, lane ECO with delay cells in the base
+     - ``bev_lane``
+     - ECO, ``count_changes`` failed (3.55%)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - 36, closing sign-off, speed
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +31.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,317
+   * - 36, closing sign-off, speed
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +18.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,603
+   * - 36, closing sign-off, speed
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +17.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 50,228
+   * - 36, closing sign-off, speed_eco
+     - ``bev_lane``
+     - ``final``, sign-off
+     - +32.2
+     - 0
+     - +5.9 (10 ps uncertainty)
+     - 0
+     - 0
+     - 4,336
+   * - 36, closing sign-off, speed_eco
+     - ``bev_grid``
+     - ``final``, sign-off
+     - +19.1
+     - 0
+     - +5.7 (10 ps uncertainty)
+     - 0
+     - 0
+     - 9,622
+   * - 36, closing sign-off, speed_eco
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +10.2
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 50,246
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
@@ -930,4 +993,6 @@ from its ``final.def`` and the grid's congestion map from its
 rebuilt byte for byte. ``make area-images`` makes
 ``doc/images/routed_top_area.png`` and ``doc/images/grid_congestion_area.png``
 the same way from the area revision; those committed come from run 30,
-and run 31 made them again byte for byte.
+and run 31 made them again byte for byte. ``make speed-images`` makes
+``doc/images/routed_top_speed.png`` and ``doc/images/grid_congestion_speed.png``
+from the speed revision of run 36.
