@@ -2,8 +2,9 @@ Struma-BEV integration notes
 ============================
 
 Struma-BEV is delivered as a hardened macro, ``struma_bev``, of 199.422 x
-320.49 um in ASAP7 in releases 1.0 to 1.2 and 193.428 x 311.85 um in release
-1.3, with its load stream on the west edge, its output stream on
+320.49 um in ASAP7 in releases 1.0 to 1.2, 193.428 x 311.85 um in release 1.3
+and 193.428 x 312.93 um in release 1.4, with its load stream on the west edge,
+its output stream on
 the east edge, AXI4-Lite at the west end of the north edge and scan at the west
 end of the south edge. These notes give what you must provide around it. The
 ports and registers are given in the Struma-BEV interface, and the design in
@@ -84,12 +85,12 @@ Clocks
      - Requirement
    * - ``clk``
      - ``core_clk``
-     - 1.0 GHz
+     - 1.0 GHz, 1.2 GHz in release 1.4
      - 100 MHz
      - core clock
    * - ``axil_clk``
      - ``lite_clk``
-     - 500 MHz
+     - 500 MHz, 600 MHz in release 1.4
      - 100 MHz
      - ``clk`` divided by two, synchronous to it
 
@@ -354,16 +355,85 @@ throughput and the pad map are those of release 1.2, but the outline, the pin
 positions and the LEF of every level are not, so the chip's floorplan must
 make room for the new outline and take every file from one revision.
 
+Release 1.4 adds ``speed`` and ``speed_eco``, the block for the NPU's
+1.2 GHz grade. ``speed`` stands beside ``area`` and ``speed_eco`` beside
+``area_eco``, with the same rules. Function, ports, pin order, register map
+and the pad map are those of release 1.3, and what changes for you is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``clk``, functional
+     - 1.0 GHz
+     - 1.2 GHz (833 ps)
+   * - ``axil_clk``, ``clk`` divided by two
+     - 500 MHz
+     - 600 MHz (1666 ps)
+   * - Port delays, max (load, output stream, AXI4-Lite)
+     - 500 ps, 400 ps, 1.0 ns
+     - the same in ns, so the time inside falls to 303, 403 and 606 ps
+   * - Scan ports in functional mode
+     - 500 ps
+     - 100 ps, a nominal budget; 500 ps in scan shift as before
+   * - AXI4-Lite read
+     - ``s_axil_arready`` high while no read response waits
+     - ``s_axil_arready`` high in the cycle after one with
+       ``s_axil_arvalid`` high, while no read response waits (Struma-BEV
+       interface, section AXI4-Lite slave)
+   * - Tile period, read-to-write latency, ``ctl_dropped``
+     - 649 cycles, 11 cycles, 6 cycles after the read
+     - the same in cycles
+   * - Top outline
+     - 193.428 x 311.85 um
+     - 193.428 x 312.93 um (60,529 um2, 1.62:1)
+   * - Lane and grid outlines
+     - 80.514 x 94.77 um, 171.072 x 98.01 um
+     - 80.514 x 95.31 um, 171.072 x 98.01 um
+
+The die is 1.08 um taller, so the north pins moved up with the north edge
+and the west and east pins were re-centred on the taller edges, each pin on
+the same edge and in the same order as in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span in release 1.4 (um)
+   * - west
+     - 517
+     - y 40.6 to 270.4, ``clk`` at y 202.0
+   * - east
+     - 515
+     - y 93.5 to 214.0
+   * - north
+     - 100
+     - x 2.0 to 10.8, ``axil_clk`` at x 7.70
+   * - south
+     - 49
+     - x 2.0 to 10.8
+
+The LEF differs from release 1.3's in the outline and these positions. The
+Liberty views are timed at the 1.2 GHz constraints, with the new clock
+latencies inside their arcs, and the SDC of each revision gives its
+reference registers and mean arrivals in its header, as before. Take every
+file from one revision.
+
 Hand-off
 --------
 
 ``make hand-off`` builds the views of every revision into
 ``build/handoff/<revision>/<level>/``, where ``<revision>`` is ``base``,
-``eco``, ``fix``, ``fix_eco``, ``lp``, ``lp_eco``, ``area`` or ``area_eco``
-and ``<level>`` is ``struma_bev``, ``bev_lane`` or ``bev_grid``. Use
-``make hand-off-base``, ``hand-off-eco``, ``hand-off-fix``,
-``hand-off-fix_eco``, ``hand-off-lp``, ``hand-off-lp_eco``,
-``hand-off-area`` or ``hand-off-area_eco`` for one revision. The ECO revisions'
+``eco``, ``fix``, ``fix_eco``, ``lp``, ``lp_eco``, ``area``, ``area_eco``,
+``speed`` or ``speed_eco`` and ``<level>`` is ``struma_bev``, ``bev_lane`` or
+``bev_grid``. Use ``make hand-off-base``, ``hand-off-eco``,
+``hand-off-fix``, ``hand-off-fix_eco``, ``hand-off-lp``, ``hand-off-lp_eco``,
+``hand-off-area``, ``hand-off-area_eco``, ``hand-off-speed`` or
+``hand-off-speed_eco`` for one revision. The speed revisions' timing views
+and SDC are at 833 ps. The ECO revisions'
 views need the sign-off runs whose parasitics their ECOs read, so build them
 after ``make signoff``. The targets otherwise build each level's layout and
 ECO through the make targets of the flow. The views are written again only when the
