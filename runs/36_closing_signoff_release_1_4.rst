@@ -90,6 +90,51 @@ from 134.7 to 152.6 mW at the top (at most 165), 74.1 to 82.5 mW in the grid
 fixed power is drawn for a shorter time. Power rests on the
 macros' typical-only Liberty and is an estimate.
 
+Release 1.3's area revision (run 31, at 1.0 GHz) against speed (this run,
+at 833 ps), level by level before the ECO. Cells are those that synthesis
+gives a level, cell area is that of its standard cells, and the top's power
+includes its partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, area / speed
+     - Cell area (um2)
+     - Power (mW)
+     - Hold buffers
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``bev_lane``
+     - 9,060 / 9,394
+     - 2,162.4 / 2,210.4
+     - 13.26 / 15.12
+     - 8.13% / 6.68%
+     - +46.3 / +31.9
+     - +8.1 / +7.7
+   * - ``bev_grid``
+     - 20,170 / 19,891
+     - 5,147.6 / 5,108.2
+     - 74.13 / 82.52
+     - 8.45% / 7.22%
+     - +12.0 / +18.8
+     - +9.5 / +10.2
+   * - ``struma_bev``
+     - 9,757 / 9,881
+     - 2,709.4 / 2,766.5
+     - 134.70 / 152.59
+     - 4.10% / 4.21%
+     - +47.5 / +17.2
+     - +4.0 / +6.4
+
+The grid's hold buffers fall although its clock is faster, because its
+update ports now take a 15 ps minimum input delay from the lanes' real
+launch and its hold repair uses the delay cells (run 33). The lane's share
+also falls, from 8.13% to 6.68%, which this run does not explain. The top's
+worst setup path runs from the load port into the ingress
+(``s_axis_load_tvalid`` to ``u_ingress.tile_first``, +17.2 ps), because the
+port's external 500 ps stays in ns and leaves 303 ps inside at 833 ps.
+
 Project checks
 --------------
 
