@@ -191,22 +191,26 @@ $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence-bev_grid EQ_NETLIST_bev_grid=$(CI_PLACED_NETLIST) EQ_ROOT=$(realpath build)/equivalence/placed
 
-# Run the independent steps side by side, then those that need the placed
-# grid. A failed step does not stop the others (-k).
+# Run every step side by side, the grid's placement and the top's mutants
+# first, since the steps that read the placed grid wait for it. Those run in
+# a make of their own, which finds the placed DEF that the early run takes.
+# A failed step does not stop the others (-k).
 CI_JOBS ?= 4
 CI_SIGNOFF_JOBS ?= 4
-CI_PHASE1 = $(foreach level,$(CI_LEVELS),ci-signoff-$(level)) $(CI_PLACE_TARGET) early-bev_lane early-struma_bev \
+CI_AFTER_PLACE = ci-equivalence early-bev_grid $(CI_FLOORPLAN_CHECK)
+CI_STEPS = $(CI_PLACE_TARGET) ci-signoff-struma_bev $(addprefix ci-after-place-,$(CI_AFTER_PLACE)) \
+	$(foreach level,$(filter-out struma_bev,$(CI_LEVELS)),ci-signoff-$(level)) early-bev_lane early-struma_bev \
 	stack-range stack-range-fault census-test
-CI_PHASE2 = ci-equivalence early-bev_grid $(CI_FLOORPLAN_CHECK)
+
+.PHONY: $(addprefix ci-after-place-,$(CI_AFTER_PLACE))
+$(addprefix ci-after-place-,$(CI_AFTER_PLACE)): ci-after-place-%: $(CI_PLACE_TARGET)
+	$(MAKE) --no-print-directory $* SYNTH_THREADS=4 LAYOUT_THREADS=4
 
 test:
-	@status=0; \
-	echo "test: $(CI_PHASE1)"; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PHASE1) SYNTH_THREADS=4 LAYOUT_THREADS=4 || status=1; \
-	echo "test: $(CI_PHASE2)"; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_PHASE2) SYNTH_THREADS=4 LAYOUT_THREADS=4 || status=1; \
-	if [ $$status -ne 0 ]; then echo "test: FAIL, see the steps above"; exit 1; fi; \
-	echo "test: every step passed"
+	@echo "test: $(CI_STEPS)"; \
+	if $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) SYNTH_THREADS=4 LAYOUT_THREADS=4; then \
+		echo "test: every step passed"; \
+	else echo "test: FAIL, see the steps above"; exit 1; fi
 
 # Project tests outside sign-off
 # Top stacking over every partition height that the sizing can give
