@@ -90,7 +90,7 @@ PROJECT_CHECKS_1.3 := equivalence-area floorplan-check-area checks-area checks-a
 	check-eco-grid-area_eco check-area check-power-breakdown-area check-power-breakdown-area_eco census-synth stack-range
 PROJECT_CHECKS_1.4 := equivalence-speed floorplan-check-speed checks-speed checks-speed_eco check-eco-room-speed \
 	check-eco-grid-speed_eco check-speed check-speed-units-fault check-power-breakdown-speed \
-	check-power-breakdown-speed_eco check-speed-survivors stack-range
+	check-power-breakdown-speed_eco check-speed-survivors check-speed-stall-fault stack-range
 PROJECT_CHECKS_all := $(sort $(PROJECT_CHECKS_1.1) $(PROJECT_CHECKS_1.2) $(PROJECT_CHECKS_1.3) $(PROJECT_CHECKS_1.4))
 PROJECT_CHECKS ?= $(PROJECT_CHECKS_$(RELEASE))
 
@@ -200,7 +200,7 @@ CI_SIGNOFF_JOBS ?= 4
 CI_AFTER_PLACE = ci-equivalence early-bev_grid $(CI_FLOORPLAN_CHECK)
 CI_STEPS = $(CI_PLACE_TARGET) ci-signoff-struma_bev $(addprefix ci-after-place-,$(CI_AFTER_PLACE)) \
 	$(foreach level,$(filter-out struma_bev,$(CI_LEVELS)),ci-signoff-$(level)) early-bev_lane early-struma_bev \
-	stack-range stack-range-fault census-test
+	stack-range stack-range-fault census-test check-speed-stall-fault
 
 .PHONY: $(addprefix ci-after-place-,$(CI_AFTER_PLACE))
 $(addprefix ci-after-place-,$(CI_AFTER_PLACE)): ci-after-place-%: $(CI_PLACE_TARGET)

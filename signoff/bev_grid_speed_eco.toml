@@ -45,6 +45,31 @@ output_ns = [0.0, 0.583]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
+# The output stream's stall tests of release 1.4, which run the grid's drain
+# and its resend loop, in a bench of their own because the design's bench
+# holds its twelve runs
+[[extra_bench]]
+top = "struma_bev_tb"
+files = [
+  "build/speed/rtl/sram_256x128.sv",
+  "build/speed/rtl/sram_256x64.sv",
+  "build/speed/rtl/reset_sync.sv",
+  "build/speed/rtl/bev_lane_writer.sv",
+  "build/speed/rtl/bev_lane_reader.sv",
+  "build/speed/rtl/bev_lane_pipe.sv",
+  "build/speed/rtl/bev_lane_output.sv",
+  "build/speed/rtl/bev_lane.sv",
+  "build/speed/rtl/bev_top_ingress.sv",
+  "build/speed/rtl/bev_top_egress.sv",
+  "build/speed/rtl/bev_top_lite.sv",
+  "build/speed/rtl/bev_top_sequencer.sv",
+  "build/speed/rtl/bev_top_counters.sv",
+  "build/speed/rtl/struma_bev.sv",
+  "build/speed/model/bev_model_pkg.sv",
+  "build/speed/tb/struma_bev_tb.sv",
+]
+plusargs = ["+test=stall_beats +seed=16", "+test=stall_period +seed=17"]
+
 [[mode]]
 name = "func"
 sdc = ["speed/constraints/eco/bev_grid_func.sdc"]

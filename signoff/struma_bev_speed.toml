@@ -69,15 +69,17 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# The tests of DROPPED of release 1.1, in a bench of their own because the
-# design's bench holds its twelve runs
+# The tests of DROPPED of release 1.1 and the output stream's stall tests of
+# release 1.4, in a bench of their own because the design's bench holds its
+# twelve runs
 [[extra_bench]]
 top = "struma_bev_tb"
 files = [
   "build/speed/model/bev_model_pkg.sv",
   "build/speed/tb/struma_bev_tb.sv",
 ]
-plusargs = ["+test=dropped_padding +seed=12", "+test=dropped_pair +seed=13", "+test=dropped_read +seed=14", "+test=dropped_reset +seed=15"]
+plusargs = ["+test=dropped_padding +seed=12", "+test=dropped_pair +seed=13", "+test=dropped_read +seed=14", "+test=dropped_reset +seed=15",
+  "+test=stall_beats +seed=16", "+test=stall_period +seed=17"]
 
 [[mode]]
 name = "func"

@@ -9,7 +9,7 @@
 
 SPEED_ROOT := build/speed
 SPEED_BUILD := $(SPEED_ROOT)/build
-SPEED_PATCHES := $(foreach patch,rtl unit,$(wildcard speed/$(patch).patch))
+SPEED_PATCHES := $(foreach patch,rtl unit bench,$(wildcard speed/$(patch).patch))
 SPEED_COPIED := rtl model tb tests
 SPEED_LINKED := Makefile tools flow designs eco checks signoff lp area speed
 SPEED_THREADS ?= $(LAYOUT_THREADS)

@@ -39,3 +39,10 @@ check-speed-units-fault: speed-sources
 check-speed-survivors: speed-sources
 	@rm -rf $(SPEED_VERIF)/survivors
 	SURVIVOR_ROOT=$(SPEED_ROOT) SURVIVOR_DIR=$(abspath $(SPEED_VERIF)/survivors) bash area/survivors.sh
+
+# The output stream's stall tests must fail on release 1.3's two-entry output
+# buffer, which the speed RTL replaces
+.PHONY: check-speed-stall-fault
+check-speed-stall-fault: speed-sources area-sources
+	SPEED_ROOT=$(SPEED_ROOT) AREA_ROOT=$(AREA_ROOT) STALL_FAULT_DIR=$(abspath $(SPEED_VERIF)/stall_fault) \
+		bash speed/stall_fault.sh
