@@ -395,6 +395,29 @@ foreach {check delay} {setup max hold min} {
   progress "$check across partition pins from register to register: worst [format %.1f $slack] ps"
 }
 
+# Paths between the two clocks
+# The constraints time them with coinciding edges at the pins. The worst slack
+# of each direction bounds how far the chip's tree may skew axil_clk against
+# clk at the pins.
+foreach {from to} {lite_clk core_clk core_clk lite_clk} {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      stop "no $check path from $from to $to"
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      stop "unparsed $check slack from $from to $to: $slack"
+    }
+    set start [get_full_name [get_property $end startpoint]]
+    set finish [get_full_name [get_property $end endpoint]]
+    record clock_pair $check $from $to [format %.3f $slack] $start $finish
+    progress "$check from $from to $to: worst [format %.1f $slack] ps"
+  }
+}
+
 if {$::env(FLAT_FIGURES) == 0} {
   record done
   exit 0

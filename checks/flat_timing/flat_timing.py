@@ -21,6 +21,8 @@ TOP = revisions.TOP
 PARTITIONS = revisions.PARTITIONS
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
+CLOCK_PAIRS = sorted((check, start, end) for check in ("setup", "hold")
+                     for start, end in (("lite_clk", "core_clk"), ("core_clk", "lite_clk")))
 
 
 class CheckError(Exception):
@@ -130,7 +132,7 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
             return {"error": "missing tool: sta"}
     say(name, f"{mode} {corner}: session ended after {time.time() - started:.0f} s")
     result = {"registers": [], "clock_slews": [], "clocks": {}, "references": {}, "crossings": [], "crossing_worst": {},
-              "crossing_register": {}}
+              "crossing_register": {}, "clock_pairs": {}}
     if not os.path.isfile(result_file):
         return {"error": f"the session wrote no result (exit {process.returncode}), see {log}"}
     with open(result_file) as handle:
@@ -160,6 +162,9 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
                         and fields[1] in ("setup", "hold"):
                     result[key][fields[1]] = {"slack_ps": float(fields[2]), "levels": fields[3], "start": fields[4],
                                               "end": fields[5]}
+                elif key == "clock_pair" and len(fields) == 7 and fields[1] in ("setup", "hold"):
+                    result["clock_pairs"][(fields[1], fields[2], fields[3])] = {
+                        "slack_ps": float(fields[4]), "start": fields[5], "end": fields[6]}
                 elif key == "done" and len(fields) == 1:
                     result["done"] = True
                 elif key == "error":
@@ -173,7 +178,8 @@ def run_session(name, out, mode, corner, netlists, instances, parasitics, sdc, r
     if routed and sorted(result["references"]) != ["core_clk", "lite_clk"]:
         return {"error": f"the session set no port reference from the top's own registers, see {log}"}
     if not result.get("done") or "setup" not in result or "hold" not in result or "slew" not in result \
-            or len(result["crossing_worst"]) != 2 or len(result["crossing_register"]) != 2:
+            or len(result["crossing_worst"]) != 2 or len(result["crossing_register"]) != 2 \
+            or sorted(result["clock_pairs"]) != CLOCK_PAIRS:
         return {"error": f"the session ended early, see {log}"}
     return result
 
@@ -277,7 +283,9 @@ def main():
                      "hold_wns_ps": hold, "hold_failing": hold_count, "slew_violations": result["slew"],
                      "references": result["references"],
                      "crossing_worst": result["crossing_worst"], "crossing_register": result["crossing_register"],
-                     "crossings": result["crossings"]})
+                     "crossings": result["crossings"],
+                     "clock_pairs": [{"check": check, "from": start, "to": end, **path}
+                                     for (check, start, end), path in sorted(result["clock_pairs"].items())]})
         if setup < 0:
             failures.append(f"{mode} {corner}: setup slack {setup:.1f} ps at {setup_count} endpoints, "
                             f"see {arguments.out}/{mode}_{corner}.txt.setup.rpt")
@@ -315,6 +323,33 @@ def main():
                     failures.append(f"{mode} {corner}: {len(failing)} {check} paths across partition pins fail, "
                                     f"worst {first['slack_ps']:.1f} ps from {first['start']} to {first['end']}, "
                                     f"see {crossing_file}")
+
+    # Skew that the paths between the clocks leave at the pins. A later
+    # axil_clk takes slack from setup into clk and from hold into axil_clk, an
+    # earlier one the reverse.
+    print("paths between the clocks, and the skew of axil_clk against clk that they leave at the pins:")
+    skew = {}
+    for (mode, corner), result in sorted(results.items()):
+        if "error" in result:
+            continue
+        pairs = result["clock_pairs"]
+        slack = {key: pairs[key]["slack_ps"] for key in CLOCK_PAIRS}
+        lag = min(slack[("setup", "lite_clk", "core_clk")], slack[("hold", "core_clk", "lite_clk")])
+        lead = min(slack[("hold", "lite_clk", "core_clk")], slack[("setup", "core_clk", "lite_clk")])
+        skew[(mode, corner)] = (lead, lag)
+        print(f"  {mode:<6} {corner:<3} lite to core setup {slack[('setup', 'lite_clk', 'core_clk')]:8.1f} "
+              f"hold {slack[('hold', 'lite_clk', 'core_clk')]:7.1f}, core to lite setup "
+              f"{slack[('setup', 'core_clk', 'lite_clk')]:8.1f} hold {slack[('hold', 'core_clk', 'lite_clk')]:7.1f} ps: "
+              f"axil_clk may lead by {lead:.1f} and lag by {lag:.1f} ps")
+    for mode in sorted({mode for mode, _corner in skew}):
+        corners = sorted(corner for skew_mode, corner in skew if skew_mode == mode)
+        lead = min(skew[(mode, corner)][0] for corner in corners)
+        lag = min(skew[(mode, corner)][1] for corner in corners)
+        print(f"  {mode:<6} {'/'.join(corners)}: axil_clk may lead clk by {lead:.1f} ps and lag it by {lag:.1f} ps")
+        for row in rows:
+            if row["mode"] == mode:
+                row["axil_clk_lead_ps"] = lead
+                row["axil_clk_lag_ps"] = lag
 
     summary = {"revision": arguments.revision, "sdc_dir": arguments.sdc_dir, "source": label or "sign-off outputs",
                "root": root, "results": rows, "failures": failures}
