@@ -39,6 +39,7 @@ define run_layout
 		SDC=$(abspath constraints/$(1)_func.sdc) \
 		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) $(if $(PIN_PLACEMENT_DIR),PIN_PLACEMENT=$(abspath $(PIN_PLACEMENT_DIR))/$(1).tcl) \
 		$(if $(PIN_PLACEMENT_MOVE),PIN_PLACEMENT_DIE=$(abspath $(PIN_PLACEMENT_DIR))/$(1).die) $(if $(TOP_STACK),TOP_STACK=$(TOP_STACK)) \
+		$(if $(TOP_EAST_STRIP),TOP_EAST_STRIP=$(TOP_EAST_STRIP)) \
 		$(if $(TOP_GRID_HOLD_MARGIN),TOP_GRID_HOLD_MARGIN=$(TOP_GRID_HOLD_MARGIN)) \
 		$(if $(CLOCK_GATE_COPIES),CLOCK_GATE_COPIES=$(CLOCK_GATE_COPIES)) $(if $(PORT_HOLD_PADS),PORT_HOLD_PADS='$(PORT_HOLD_PADS)') \
 		$(if $(GRID_PAIR_GAP),GRID_PAIR_GAP=$(GRID_PAIR_GAP)) $(if $(OUTPUT_PORT_BUFFERS),OUTPUT_PORT_BUFFERS=1) \
@@ -64,11 +65,12 @@ LAYOUT_FORCE:
 # (one shape a line) in place of placing them, and with PIN_PLACEMENT_MOVE
 # set as well, moves them with their edges from the die in LEVEL.die there.
 # TOP_STACK=south stacks the top's rows from the south edge, and
-# GRID_PAIR_GAP (um) sets the grid's pair gaps, which the lanes' width follows.
+# GRID_PAIR_GAP (um) sets the grid's pair gaps, which the lanes' width follows,
+# and TOP_EAST_STRIP (um) the width of the top's east strip.
 build/%/layout/1_floorplan.sha: build/%/synth/synth.v LAYOUT_FORCE
 	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/floorplan.tcl flow/$*.tcl \
 		$(if $(filter struma_bev,$*),$(top_place_views)) $(if $(PIN_PLACEMENT_DIR),$(PIN_PLACEMENT_DIR)/$*.tcl) \
-		$(if $(PIN_PLACEMENT_MOVE),$(PIN_PLACEMENT_DIR)/$*.die) $(if $(TOP_STACK),$(if $(filter struma_bev,$*),flow/top_stack.tcl)),$(if $(TOP_STACK),top stack $(TOP_STACK))$(if $(GRID_PAIR_GAP), pair gap $(GRID_PAIR_GAP)))
+		$(if $(PIN_PLACEMENT_MOVE),$(PIN_PLACEMENT_DIR)/$*.die) $(if $(TOP_STACK),$(if $(filter struma_bev,$*),flow/top_stack.tcl)),$(if $(TOP_STACK),top stack $(TOP_STACK))$(if $(GRID_PAIR_GAP), pair gap $(GRID_PAIR_GAP))$(if $(TOP_EAST_STRIP), east strip $(TOP_EAST_STRIP)))
 
 build/struma_bev/layout/1_floorplan.sha: $(top_place_views)
 

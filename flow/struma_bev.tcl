@@ -13,7 +13,12 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set grid_width [ord::dbu_to_microns [$grid_master getWidth]]
 set grid_height [ord::dbu_to_microns [$grid_master getHeight]]
 set region_width [expr {max($grid_width, 2 * $lane_width + $channel)}]
-set core_width [snap [expr {2 * $strip + $region_width}] $site_width]
+
+# Widen the east strip, which holds the output buffer, where TOP_EAST_STRIP
+# (um) asks for it. Release 1.4's eight-entry buffer fills about 70% of a 9 um
+# strip, and the placer spread it into the channels beside the grid.
+set east_strip [expr {[info exists ::env(TOP_EAST_STRIP)] ? $::env(TOP_EAST_STRIP) : $strip}]
+set core_width [snap [expr {$strip + $east_strip + $region_width}] $site_width]
 set core_height [snap [expr {2 * $lane_height + 2 * $channel + $grid_height}] $row_height]
 
 # With TOP_STACK=south the rows are stacked from the south edge: each row

@@ -38,6 +38,13 @@ speed-sources: $(SPEED_ROOT)/.applied
 # Pair gaps of the speed grid
 SPEED_PAIR_GAP := $(AREA_PAIR_GAP)
 
+# East strip of the speed top (um), for the eight-entry output buffer. At
+# 9 um the buffer's 4,617 scan flip-flops, read multiplexer and gates filled
+# the strip and spilled 1,672 cells into the channels beside the grid, whose
+# global route then overflowed (run 37). At 16 um the buffer takes about 40%
+# of the strip.
+SPEED_EAST_STRIP := 16
+
 # Input ports padded for hold once, ahead of their registers
 SPEED_PORT_HOLD_PADS ?= upd_data* upd_cell*
 
@@ -49,7 +56,8 @@ SPEED_HOLD_DELAY_CELLS ?= bev_grid
 # Run targets of the speed folder: area's settings, with the speed ECO
 # constraints and the parasitics of the speed runs
 SPEED_MAKE = $(MAKE) --no-print-directory -C $(SPEED_ROOT) CLOCK_TREE_SCRIPT=clock_tree_lp \
-	PIN_PLACEMENT_DIR=$(abspath $(AREA_PINS)) PIN_PLACEMENT_MOVE=1 TOP_STACK=south TOP_GRID_HOLD_MARGIN=0 \
+	PIN_PLACEMENT_DIR=$(abspath $(AREA_PINS)) PIN_PLACEMENT_MOVE=1 TOP_STACK=south TOP_EAST_STRIP=$(SPEED_EAST_STRIP) \
+	TOP_GRID_HOLD_MARGIN=0 \
 	CLOCK_GATE_COPIES=1 PORT_HOLD_PADS='$(SPEED_PORT_HOLD_PADS)' OUTPUT_PORT_BUFFERS=1 MACRO_GATE_CELL=ICGx3_ASAP7_75t_L \
 	GRID_PAIR_GAP=$(SPEED_PAIR_GAP) ECO_SDC_DIR=constraints/eco $(if $(SPEED_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS='$(SPEED_HOLD_DELAY_CELLS)') \
 	ROUTE_SETUP_MARGIN=$(LP_ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(AREA_ROUTE_HOLD_MARGIN) PORT_BUDGETS_ON_WIRES=1 \
