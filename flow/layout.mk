@@ -40,6 +40,7 @@ define run_layout
 		THREADS=$(LAYOUT_THREADS) $(LAYOUT_ENV) $(3) $(if $(PIN_PLACEMENT_DIR),PIN_PLACEMENT=$(abspath $(PIN_PLACEMENT_DIR))/$(1).tcl) \
 		$(if $(PIN_PLACEMENT_MOVE),PIN_PLACEMENT_DIE=$(abspath $(PIN_PLACEMENT_DIR))/$(1).die) $(if $(TOP_STACK),TOP_STACK=$(TOP_STACK)) \
 		$(if $(TOP_EAST_STRIP),TOP_EAST_STRIP=$(TOP_EAST_STRIP)) \
+		$(if $(filter struma_bev,$(1)),$(if $(TOP_SCAN_CLOCK_PENALTY),SCAN_CLOCK_PENALTY=$(TOP_SCAN_CLOCK_PENALTY))) \
 		$(if $(TOP_GRID_HOLD_MARGIN),TOP_GRID_HOLD_MARGIN=$(TOP_GRID_HOLD_MARGIN)) \
 		$(if $(CLOCK_GATE_COPIES),CLOCK_GATE_COPIES=$(CLOCK_GATE_COPIES)) $(if $(PORT_HOLD_PADS),PORT_HOLD_PADS='$(PORT_HOLD_PADS)') \
 		$(if $(GRID_PAIR_GAP),GRID_PAIR_GAP=$(GRID_PAIR_GAP)) $(if $(OUTPUT_PORT_BUFFERS),OUTPUT_PORT_BUFFERS=1) \
@@ -100,8 +101,10 @@ build/%/layout/4_global_place.odb: build/%/layout/4_global_place.sha
 	$(call run_layout,$*,global_place)
 
 # Scan stitching by location
+# TOP_SCAN_CLOCK_PENALTY (um) keeps the top's chains on one clock net where
+# it can (flow/scan_stitch.tcl)
 build/%/layout/5_scan_stitch.sha: build/%/layout/4_global_place.odb LAYOUT_FORCE
-	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl $(top_views))
+	$(call layout_stamp,$@,$< $(call layout_sdc,$*) flow/kit.tcl tools/layout_hooks.tcl flow/scan_stitch.tcl $(top_views),$(if $(filter struma_bev,$*),$(if $(TOP_SCAN_CLOCK_PENALTY),scan clock penalty $(TOP_SCAN_CLOCK_PENALTY))))
 
 build/%/layout/5_scan_stitch.odb: build/%/layout/5_scan_stitch.sha
 	$(call run_layout,$*,scan_stitch)

@@ -143,16 +143,24 @@ proc net_of {iterm name} {
 
 # Order flops from a start point, each time to the nearest one left. Flops
 # are binned in 10 um squares, and the search widens ring by ring.
+# SCAN_CLOCK_PENALTY (um) counts a step to a flop on another clock net as that
+# much longer, so that a chain stays on one clock gate's registers where it
+# can. A step between two gates' leaves is a hold path with their skew and
+# no logic, and release 1.4's top has 3,591 buffer registers behind seven
+# gates, interleaved bit by bit.
 set bin 10.0
+set clock_penalty [expr {[info exists ::env(SCAN_CLOCK_PENALTY)] ? $::env(SCAN_CLOCK_PENALTY) : 0}]
 proc nearest_order {flops start} {
-  global bin
+  global bin clock_penalty
   set bins [dict create]
   foreach inst $flops {
     lassign [location $inst] x y
-    dict lappend bins "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" [list $inst $x $y]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend bins "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" [list $inst $x $y $clock_net]
   }
   set ordered {}
   lassign $start here_x here_y
+  set here_clock ""
   set left [llength $flops]
   while {$left > 0} {
     set best ""
@@ -166,8 +174,11 @@ proc nearest_order {flops start} {
             continue
           }
           foreach entry [dict get $bins "$bx,$by"] {
-            lassign $entry inst x y
+            lassign $entry inst x y clock_net
             set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+            if {$clock_penalty > 0 && $here_clock ne "" && $clock_net ne $here_clock} {
+              set distance [expr {$distance + $clock_penalty}]
+            }
             if {$distance < $best_distance} {
               set best_distance $distance
               set best [list "$bx,$by" $entry]
@@ -187,7 +198,7 @@ proc nearest_order {flops start} {
     } else {
       dict unset bins $key
     }
-    lassign $entry inst here_x here_y
+    lassign $entry inst here_x here_y here_clock
     lappend ordered $inst
     incr left -1
   }

@@ -45,6 +45,13 @@ SPEED_PAIR_GAP := $(AREA_PAIR_GAP)
 # of the strip.
 SPEED_EAST_STRIP := 16
 
+# Step to a flop on another clock net when stitching the top's chains, as
+# this many um of wire. The buffer's registers sit behind eight gates,
+# interleaved bit by bit, and a chain stitched by distance alone stepped
+# between gates' leaves on about 1,400 hops, each a hold path with no logic,
+# which the ECO's 10 ps of hold uncertainty then padded (run 38).
+SPEED_SCAN_CLOCK_PENALTY := 30
+
 # Input ports padded for hold once, ahead of their registers
 SPEED_PORT_HOLD_PADS ?= upd_data* upd_cell*
 
@@ -57,6 +64,7 @@ SPEED_HOLD_DELAY_CELLS ?= bev_grid
 # constraints and the parasitics of the speed runs
 SPEED_MAKE = $(MAKE) --no-print-directory -C $(SPEED_ROOT) CLOCK_TREE_SCRIPT=clock_tree_lp \
 	PIN_PLACEMENT_DIR=$(abspath $(AREA_PINS)) PIN_PLACEMENT_MOVE=1 TOP_STACK=south TOP_EAST_STRIP=$(SPEED_EAST_STRIP) \
+	TOP_SCAN_CLOCK_PENALTY=$(SPEED_SCAN_CLOCK_PENALTY) \
 	TOP_GRID_HOLD_MARGIN=0 \
 	CLOCK_GATE_COPIES=1 PORT_HOLD_PADS='$(SPEED_PORT_HOLD_PADS)' OUTPUT_PORT_BUFFERS=1 MACRO_GATE_CELL=ICGx3_ASAP7_75t_L \
 	GRID_PAIR_GAP=$(SPEED_PAIR_GAP) ECO_SDC_DIR=constraints/eco $(if $(SPEED_HOLD_DELAY_CELLS),PARTITION_HOLD_DELAY_CELLS='$(SPEED_HOLD_DELAY_CELLS)') \
