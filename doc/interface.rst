@@ -40,8 +40,8 @@ the domain changes only on a clock edge.
 
 Each reset must be held low for at least 8 cycles of its own clock (8 ns for
 ``rst_n`` and 16 ns for ``axil_rst_n`` in functional mode). This covers the two
-synchronizer stages, the reset register of each partition and one cycle of
-reset at every flip-flop.
+synchronizer stages, the top's reset register for each partition and the
+partition's own, and one cycle of reset at every flip-flop.
 
 While a domain is in reset, every ready and valid output of its ports is held
 low, so no transfer completes. A transfer that completed before the domain
@@ -70,7 +70,9 @@ What each reset does alone:
        coefficient register to its reset value (identity rotation, no
        translation). All 272 committed bits change on one ``axil_clk`` edge.
      - The core domain goes on. A tile whose first beat is accepted while the
-       lite domain is in reset takes the reset values of the committed set.
+       lite domain is in reset takes the reset values of the committed set. A
+       first beat accepted on the edge at which the lite domain enters reset
+       takes the set from before.
 
 Load stream, AXI4-Stream slave
 ------------------------------
@@ -223,18 +225,26 @@ Every other cycle count of this document is the same in release 1.4.
      - STATUS
      - R
      - 0
-     - Bit 0 a tile is loading, bit 1 scatter, bit 2 drain, bit 3 the grid is
-       clearing after reset.
+     - Bit 0 a tile is loading, from the core edge after its first beat is
+       accepted to the edge after its ``tlast`` handshake. Bit 1 scatter, from
+       the edge at which ``ctl_start`` rises to the second edge after the last
+       lane's ``ctl_done``. Bit 2 drain, from that edge to the second edge after
+       the tile's ``ctl_drain_done``. Bit 3 the grid is clearing, from reset to
+       the second edge after the clear's ``ctl_drain_done``. STATUS can
+       therefore read 0 for two cycles between a tile's load and its scatter,
+       and while the tile's last beats wait in the output buffer.
    * - 0x48
      - SETS
      - R
      - 0
-     - Coefficient sets taken, one for each tile started.
+     - Coefficient sets taken, one for each tile started, counted on the core
+       edge after the one that accepts the tile's first beat.
    * - 0x4C
      - MALFORMED
      - R
      - 0
-     - Malformed tiles.
+     - Malformed tiles, counted on the second core edge after the tile's
+       ``tlast`` handshake.
    * - 0x50 + 4s
      - DROPPED(s)
      - R
@@ -251,7 +261,8 @@ Every other cycle count of this document is the same in release 1.4.
      - TILES
      - R
      - 0
-     - Tiles whose last output beat has been accepted.
+     - Tiles whose last output beat has been accepted, counted on the core
+       edge after that handshake.
 
 Read-only counters are 32 bits, wrap around, and are cleared only by
 ``rst_n``. Staging registers read back what was written, with unused bits 0.
@@ -434,13 +445,15 @@ tile by the cycle in which the scatter bit of STATUS falls for that tile.
    * - ``ctl_lanes_done``
      - in
      - 1
-     - One-cycle pulse once every lane has sent ``ctl_done`` for the tile. The
-       grid drains the tile when its FIFOs and banks are empty after this.
+     - One-cycle pulse once every lane has sent ``ctl_done`` for the tile, at
+       least one cycle after the tile's last update on ``upd_valid``. The grid
+       drains the tile when its FIFOs and banks are empty after this.
    * - ``ctl_drain_done``
      - out
      - 1
      - One-cycle pulse when a tile's last beat is accepted and its words are
-       cleared, and once when the clear after reset ends.
+       cleared, and once when the clear after reset ends. The next tile's
+       updates may follow from the next cycle.
    * - ``ctl_conflict``
      - out
      - 1
@@ -472,5 +485,8 @@ in that cycle if ``drain_beat`` is the next number that it expects and its
 output buffer has room, and it then drives ``drain_accept`` from its register
 at t+2, which reaches the grid's input register at t+3. Any other beat is
 discarded by the top. When the grid sees no accept at t+3 for the beat sent at
-t, it sends that beat again and all that followed it. A beat's words are
+t, it sends nothing at t+4 to t+6 and sends that beat again from its
+``drain_`` register at t+7, followed by every beat after it. A refused beat
+therefore reaches the top's input register again 7 cycles after it first
+arrived. A beat's words are
 cleared only after its accept arrives.
