@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before design work began, and
 again when later work changed the architecture (DR-11 to DR-14), for the
 release 1.1 change of DROPPED (DR-15 to DR-18), for the release 1.2 power
 recovery (DR-19 to DR-21), for the release 1.3 area recovery (DR-22 to
-DR-25) and for the release 1.4 speed grade (DR-26 to DR-29). Each finding below was shown with a concrete failing case. The fixes
-are part of the
-Struma-BEV specification, and the last column names the test or run in this
-repository that covers each one.
+DR-25), for the release 1.4 speed grade (DR-26 to DR-29) and for release
+1.4's eight-entry output buffer (DR-30 to DR-32). Each finding below was shown
+with a concrete failing case. The fixes are part of the Struma-BEV
+specification, and the last column names the test or run in this repository
+that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -366,10 +367,59 @@ repository that covers each one.
      - The trial's list of gate enables (run 32); setup and gating checks of
        ``struma_bev_speed`` (run 36); the top unit test's edge counts for the new
        enable and its faults
+   * - DR-30
+     - medium
+     - An output buffer that counts the beat leaving in the same cycle needs
+       only seven entries, so an eighth is spare, and it puts
+       ``m_axis_bev_tready`` behind the accept: the ``drain_accept``
+       register, the expected beat number, the pointers and every entry's
+       gate enable, none of which the plan named.
+     - The buffer accepts while fewer than eight beats are held, whatever
+       ``tready`` does, so eight entries are the fewest that keep the rate
+       (over every ``tready`` pattern of 16 cycles, seven leave a gap in
+       8,577 of 65,536 and eight in none). The entries' gates open on every
+       accepted beat, because their enables through ``tready`` missed setup
+       by 82 ps at global route (run 37).
+     - The ``stall_beats`` and ``stall_period`` runs, which fail on the
+       two-entry buffer (``check-speed-stall-fault``); setup and gating
+       checks of ``struma_bev_speed`` (run 39); the top unit test's edge
+       counts for each entry's gate and its faults
+   * - DR-31
+     - high
+     - The 9 um east strip cannot hold the buffer near 56%. Nine scan
+       flip-flops and an 8:1 read multiplexer a bit take about 69% of the
+       strip before gates, buffers and taps, and the top's own cells come to
+       about 77% of both strips.
+     - An east strip of 16 um in release 1.4. At 9 um the placer spread
+       1,672 of the buffer's cells into the channels beside the grid and the
+       global route overflowed on 322 gcell edges (run 37). The die becomes
+       200.39 x 312.93 um (62,709 um2, 1.56:1) with the east pins moved
+       with their edge.
+     - Global route of the speed top with no overflow; ``die_area_um2`` and
+       the aspect-ratio and channel figures of ``struma_bev_speed``
+       (run 39)
+   * - DR-32
+     - low
+     - The Top section cited Drain for the 7-cycle resend, which the
+       interface's Partition ports gives, and said that a stall of n cycles
+       lengthens the drain by n, which holds at the port but not for
+       ``ctl_drain_done``. The count of new flip-flops counted the skid
+       register twice (3,078 more, not 3,600).
+     - Texts corrected: the Top section cites the interface and states the
+       delay of the tile's last beat at the port, and the release 1.4
+       section gives the strip and the buffer's flip-flops. STATUS bit 2
+       and TILES are tied to their edges in the register map.
+     - The stall runs' drains of 256 + S cycles at the port
 
 The following were recomputed and found sound: the beat and word layout, the
 rotation arithmetic and cell index, one level of forwarding for two and three
 consecutive hits, the bank loop (about 550 of 970 ps at SS in LVT), 384 load
 beats, a tile period of about 648 cycles with the fixes, the pin counts per
 edge, the channel tracks (about 215 load wires against 364 tracks), the split
-of the IR drop, the 24 scan chains and the cell totals.
+of the IR drop, the 24 scan chains and the cell totals. For the eight-entry
+buffer, a cycle model of the handshake kept every beat once and in order,
+``drain_accept`` for taken beats only and ``tlast`` with its entry under
+single, clustered and long stalls and stalls across a tile's first and last
+beats; 100 and 115 stall cycles a tile lengthened the drain by at most 98 and
+112 cycles, within the 117 that the tile period leaves; the entries need no
+reset; and the added power is under 2 mW at TT.

@@ -3,10 +3,9 @@ Struma-BEV integration notes
 
 Struma-BEV is delivered as a hardened macro, ``struma_bev``, of 199.422 x
 320.49 um in ASAP7 in releases 1.0 to 1.2, 193.428 x 311.85 um in release 1.3
-and 193.428 x 312.93 um in release 1.4, with its load stream on the west edge,
-its output stream on
-the east edge, AXI4-Lite at the west end of the north edge and scan at the west
-end of the south edge. These notes give what you must provide around it. The
+and 200.394 x 312.93 um in release 1.4, with its load stream on the west
+edge, its output stream on the east edge, AXI4-Lite at the west end of the
+north edge and scan at the west end of the south edge. These notes give what you must provide around it. The
 ports and registers are given in the Struma-BEV interface, and the design in
 the Struma-BEV specification.
 
@@ -98,11 +97,52 @@ You must derive ``axil_clk`` from ``clk`` by dividing it by two, with its rising
 edges aligned to every other rising edge of ``clk`` at the block's pins. The
 block's constraints declare ``lite_clk`` as a clock generated from ``clk`` and
 time the paths between the two domains as synchronous, with one core period and
-no synchronizer. Skew between the two clocks at the pins is not covered by the
-block's uncertainty (30 ps on ``clk``, 60 ps on ``axil_clk``) and must be
-budgeted by the chip's clock tree. A free-running or phase-shifted
-``axil_clk`` is not supported. In scan shift, ``axil_clk`` runs at the shift
-rate in phase with ``clk``.
+no synchronizer. The 272 committed coefficient bits and the 32 bits of read
+data cross between them. Skew between the two clocks at the pins is not
+covered by the block's uncertainty (30 ps on ``clk``, 60 ps on ``axil_clk``)
+and must be budgeted by the chip's clock tree, within what the paths between
+the domains leave. The table gives, for each revision, how far ``axil_clk``
+may lead or lag ``clk`` at the pins. A later ``axil_clk`` spends the hold
+slack from ``core_clk`` into ``lite_clk`` and the setup slack the other way,
+an earlier one the reverse. The figures are the worst of these slacks at SS
+and FF in the flat timing of the signed-off layouts, on sign-off's
+parasitics (runs 39 and 40). Hold binds in both directions, at FF, and the
+figures count the revision's own hold uncertainty (5 ps, or 10 ps in the ECO
+revisions) as spent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``axil_clk`` may lead ``clk`` by (ps)
+     - ``axil_clk`` may lag ``clk`` by (ps)
+   * - ``base``, ``fix``
+     - 13.6
+     - 11.6
+   * - ``eco``, ``fix_eco``
+     - 8.6
+     - 6.7
+   * - ``lp``
+     - 10.9
+     - 12.4
+   * - ``lp_eco``
+     - 7.2
+     - 7.4
+   * - ``area``
+     - 9.5
+     - 14.1
+   * - ``area_eco``
+     - 6.1
+     - 9.1
+   * - ``speed``
+     - 3.5
+     - 13.3
+   * - ``speed_eco``
+     - 6.2
+     - 8.3
+
+A free-running or phase-shifted ``axil_clk`` is not supported. In scan
+shift, ``axil_clk`` runs at the shift rate in phase with ``clk``.
 
 Each clock reaches the block's registers through the block's own tree, so its
 arrival at the registers lags the pin. The port budgets below count from that
@@ -146,9 +186,9 @@ running. Each must be held low for at least 8 cycles of its own clock, 8 ns for
 leave the domain partly reset. The assertion is sampled by the domain's own
 clock as well as the release, so that clock must run while its reset is low.
 
-A domain enters and leaves reset within three edges of its own clock after its
-reset input falls or rises (two synchronizer stages, and a reset register in
-front of each partition), and no port of that domain completes a transfer while
+A domain enters and leaves reset within four edges of its own clock after its
+reset input falls or rises (two synchronizer stages, the top's reset register
+for each partition and the partition's own), and no port of that domain completes a transfer while
 the logic behind it is in reset. After ``rst_n`` the grid clears itself for 128
 cycles, and the first tile can load meanwhile. What each reset clears, and what
 the other domain sees, is tabled in the Struma-BEV interface, section Clocks
@@ -221,9 +261,10 @@ stay the same in scan shift. The scan ports have 500 ps and 0 ps on
 ``core_clk``, and ``rst_n`` and ``axil_rst_n`` are bounded to one period of
 their own clock with no hold check.
 
-The load inputs meet hold with a minimum input delay of 0 ns and no hold
-buffers. The NPU's source can therefore change its data at the block's pins as
-early as the clock edge that launches it, but not before. The output stream is
+The load inputs meet hold with a minimum input delay of 0 ns, with delay
+cells inside the block on most data bits (411 of 512 in the base layout and
+492 in speed). The NPU's source can therefore change its data at the block's
+pins as early as the clock edge that launches it, but not before. The output stream is
 meant for a backbone that abuts the east edge.
 
 Scan
@@ -386,16 +427,25 @@ and the pad map are those of release 1.3, and what changes for you is this:
    * - Tile period, read-to-write latency, ``ctl_dropped``
      - 649 cycles, 11 cycles, 6 cycles after the read
      - the same in cycles
+   * - Output stream under stalls of ``m_axis_bev_tready``
+     - a stall that fills the two-entry buffer costs the grid's 7-cycle
+       resend loop, so short stalls can lengthen the tile period
+     - one beat a cycle while ``tready`` is high, under any pattern, and
+       about 115 stalled cycles a tile leave the period at 649 cycles
+       (Struma-BEV specification, section Top)
    * - Top outline
      - 193.428 x 311.85 um
-     - 193.428 x 312.93 um (60,529 um2, 1.62:1)
+     - 200.394 x 312.93 um (62,709 um2, 1.56:1), with an east strip of
+       16 um for the eight-entry output buffer
    * - Lane and grid outlines
      - 80.514 x 94.77 um, 171.072 x 98.01 um
      - 80.514 x 95.31 um, 171.072 x 98.01 um
 
-The die is 1.08 um taller, so the north pins moved up with the north edge
-and the west and east pins were re-centred on the taller edges, each pin on
-the same edge and in the same order as in release 1.3:
+The die is 1.08 um taller and 6.966 um wider. The north pins moved up with
+the north edge, the west and east pins were re-centred on the taller edges,
+the east pins moved out with the east edge, and the north and south pins
+spread with the width from the west corner, each pin on the same edge and in
+the same order as in release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +461,10 @@ the same edge and in the same order as in release 1.3:
      - y 93.5 to 214.0
    * - north
      - 100
-     - x 2.0 to 10.8, ``axil_clk`` at x 7.70
+     - x 2.0 to 11.2, ``axil_clk`` at x 8.08
    * - south
      - 49
-     - x 2.0 to 10.8
+     - x 2.0 to 11.2
 
 The LEF differs from release 1.3's in the outline and these positions. The
 Liberty views are timed at the 1.2 GHz constraints, with the new clock
@@ -478,7 +528,12 @@ driver of each such net partly annotated with almost no load, which reads
 hold up to 46 ps too pessimistic and setup up to 92 ps too optimistic across
 the grid's pins (run 23). Join them before timing, as the project's flat
 timing check does (``checks/flat_timing/join_parasitics.py``), and check
-that no driver is left partly annotated. The
+that no driver is left partly annotated. Each level's shift SDC holds
+``scan_en`` at 1 by case analysis. In shift mode, a timer that honours the case
+value passes no clock through a clock gate whose SE is held at 1, so every
+register behind a gate is left without a clock and its paths look clean. Hold
+the SE pin of every ICG at 0 instead, which leaves its clock arcs as they are,
+and check that every register clock pin has a clock. The
 memory macros (``fakeram_256x128``, ``fakeram_256x64`` and
 ``fakeregfile_128x64``) are empty cells in the GDS, since the kit gives them no
 layout. Their layout must be merged in before the chip is released.

@@ -213,9 +213,10 @@ asynchronous fall of ``m_axis_bev_tvalid`` could also land in the backbone's
 setup window. With a synchronized assertion every register and every port of
 the domain changes only on its own clock edge.
 
-The top's own logic takes the synchronizer output directly, and the top
-re-registers the core reset once for each partition, so the partitions enter
-and leave reset one core cycle after the top. The ready and valid outputs of
+The top's own logic takes the synchronizer output directly. The top
+re-registers the core reset once for each partition, and each partition
+registers it again before any of its logic, so the partitions enter and leave
+reset two core cycles after the top. The ready and valid outputs of
 every port are gated by the synchronizer output, so no handshake completes in a
 cycle in which the domain is in reset.
 
@@ -227,8 +228,8 @@ because the flip-flop would otherwise miss its synchronous reset.
 
 The minimum length of each reset is 8 cycles of its own clock. The input is
 asynchronous, so one edge can be lost in sampling, and the synchronizer output
-is then low for at least 7 cycles. The partitions see the same 7 cycles one
-edge later. A gated flip-flop loses one more edge while its clock gate opens
+is then low for at least 7 cycles. The partitions see the same 7 cycles two
+edges later. A gated flip-flop loses one more edge while its clock gate opens
 and still sees 6 reset edges, where one clears it. A shorter pulse is outside
 this specification. One of a cycle or two can reset the ungated flip-flops and
 miss the gated ones.
@@ -305,7 +306,9 @@ start about 15 cycles after the last scatter read (11 cycles of pipeline and the
 accept loop, so it ends about 275 cycles after the last read. The next scatter
 cannot start before about 392 cycles after it (4 + 384 + 4), so the backbone can
 stall the output stream for about 115 cycles in each tile without lengthening
-the period.
+the period. In release 1.4 this holds for stalls in pieces of any length. In
+releases 1.0 to 1.3 each stall that fills the skid buffer costs the resend
+loop (see Top), so the budget holds only for stalls in few, long pieces.
 
 The workload run of the testbench prints ``FIGURE tile_cycles N``, the largest
 such interval in its steady part. Measured figure: see runs/.
@@ -612,16 +615,32 @@ Software writes a whole coefficient set into the staging registers and then
 writes COMMIT, which moves all 16 registers (272 bits) into the committed set
 on one ``axil_clk`` edge. On the edge that accepts a tile's first beat, the top
 copies the committed set into core-domain registers and drives it to the lanes
-on ``coef_``, and counts the set in SETS. A COMMIT on that same edge is not
+on ``coef_``. SETS counts the set on the next core edge. A COMMIT on that same edge is not
 seen by the copy and applies to the next tile. Each copy stays stable until the
 lanes take it at ``ctl_start``. The next copy is made on the first beat of the
 following tile, and ``s_axis_load_tready`` keeps that beat out until the
 scatter, which begins with ``ctl_start``, has issued its last read.
 
-The output skid buffer on ``m_axis_bev`` has two entries of 514 bits (data,
-last and valid), 1,028 scan flip-flops. It accepts a drain beat when it has
-room, so the drain runs at one beat a cycle while ``m_axis_bev_tready`` is
-high.
+The output buffer on ``m_axis_bev`` has eight entries of 513 bits (data and
+last): the output register, which drives the port, and seven entries behind
+it, each written through a clock gate of its own. Every accepted beat is
+written into the tail entry, and it counts as held there only when it cannot
+go straight to the output register. It accepts the expected drain
+beat while fewer than eight beats are held, whatever ``m_axis_bev_tready``
+does in that cycle. A refused beat reaches the top's input register again 7
+cycles after it first arrived (Struma-BEV interface, section Partition ports).
+The eight beats held take at least eight cycles to leave, counting the cycle
+of the refusal, and the returned beat is accepted in the last of them and
+leaves in the next. Eight entries are thus the fewest that keep
+``m_axis_bev_tvalid`` high in every cycle with ``m_axis_bev_tready`` high
+inside a tile, under any pattern of stalls, and a stall of n cycles delays the
+tile's last beat at the port by n cycles. This is the buffer of release 1.4.
+
+Releases 1.0 to 1.3 have a two-entry skid buffer (the output register and one
+skid register, 1,028 scan flip-flops), which refuses a beat while its skid
+register is full even in a cycle in which the output register moves, so each
+stall that fills it costs the whole resend loop: a one-cycle stall lengthens
+the drain by 7 cycles in place of 1.
 
 The top also holds the AXI4-Lite slave and its registers, the counters, the
 two reset synchronizers and the reset registers of the partitions.
@@ -1322,7 +1341,8 @@ Release 1.4 is the block for the NPU's faster grade, whose core clock runs at
 1.2 GHz: the revision ``speed`` and its hold and transition ECO,
 ``speed_eco``. Function, ports, register map, macros, clock gating,
 floorplan plan, pin edges and pin order, scan plan and supply plan are
-release 1.3's. The goals are at most 8,000 um2 for a lane, 18,000 um2 for the
+release 1.3's, apart from the top's eight-entry output buffer and its wider
+east strip. The goals are at most 8,000 um2 for a lane, 18,000 um2 for the
 grid and 64,000 um2 for the top, release 1.0's slot in the NPU, with the die
 in 1.5 to 1.7:1 and every partition at 56 +- 2% utilization, at most 90 mW in
 the grid and 165 mW at the top on the workload at TT at 833 ps, and the
@@ -1416,6 +1436,34 @@ registered address always belongs to the request that ``arready`` accepts.
 The two registers are not reset, so a read held through ``axil_rst_n`` is
 still taken in the first cycle after release.
 
+The output buffer on ``m_axis_bev`` has eight entries in place of two (see
+Top), because a beat that the two-entry buffer refused while its output
+register moved cost the grid's 7-cycle resend loop, and single-cycle stalls
+then lengthened the tile period far beyond the stated 115 cycles of stall. The
+empty and full flags and the one-hot read and write pointers are registers,
+since they select all 513 bits in front of the output register, and each
+entry is written through a clock gate of its own, so the entries hold no
+feedback multiplexer. As in the two-entry buffer, the accept decision does
+not depend on ``m_axis_bev_tready``, which reaches only the occupancy flags,
+the pointers and the output register and its gate. The entries' gates open on
+every accepted beat for the same reason: enabled through ``tready``, with 112
+gate copies behind it and their clock about 170 ps ahead of the port
+registers, they missed setup by 82 ps at global route (run 37).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.3's with the top's east strip widened from 9 to
+16 um for the output buffer. The drain input register, the output register
+and the seven entries are 4,617 scan flip-flops, and with the read
+multiplexer and the gates they take about 1,950 um2, about 70% of a 9 um
+strip along the whole die. At 9 um the placer spread 1,672 of their cells
+into the channels beside the grid, where the update wires run, and the top's
+global route overflowed (run 37). At 16 um they take about 40% of the strip.
+The die is 200.394 x 312.93 um (62,709 um2, 1.56:1), the west strip, the
+channels and the partitions stay where they were, and the east pins move
+with their edge.
+
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1427,6 +1475,15 @@ swapped its delay cells for buffers and took it over 3% of cells changed
 (run 35). The speed base must leave room for its ECO: hold buffers at
 most 8% of a partition's cell area and 6% of the top's before the ECO, 10%
 and 8% after it.
+
+The top's scan chains are stitched by distance with a 30 um penalty on a
+step to a register of another clock net. The output buffer's nine registers
+lie bit by bit behind eight clock gates, and stitched by distance alone a
+chain stepped from one gate's leaf to another's on about 1,400 hops, each a
+hold path with no logic and the skew of two gated branches. They met the
+base's 5 ps of hold uncertainty, but the ECO's 10 ps padded 1,676 of them
+and changed 6.02% of the top's cells (run 38). With the penalty the chains
+keep to one gate's registers where they can.
 
 Verification
 ------------
