@@ -357,31 +357,31 @@ struma_bev_lp_eco,synth_cells,10752
 struma_bev_lp_eco,timed_endpoints,19406
 struma_bev_lp_eco,wire_length_um,256769
 struma_bev_speed,bench_tile_cycles,649
-struma_bev_speed,cell_area_um2,2766.54
-struma_bev_speed,core_area_um2,58360.6
-struma_bev_speed,die_area_um2,60529.4
+struma_bev_speed,cell_area_um2,4498.95
+struma_bev_speed,core_area_um2,60510.4
+struma_bev_speed,die_area_um2,62709.3
 struma_bev_speed,excepted_endpoints,8
 struma_bev_speed,exceptions,6
-struma_bev_speed,hold_slack_ns,0.0064
+struma_bev_speed,hold_slack_ns,0.003495
 struma_bev_speed,max_delays_ns,2.499
 struma_bev_speed,period_ns,0.833
-struma_bev_speed,power_mw,152.59
-struma_bev_speed,setup_slack_ns,0.017218
-struma_bev_speed,synth_cells,9881
-struma_bev_speed,timed_endpoints,19482
-struma_bev_speed,wire_length_um,233865
+struma_bev_speed,power_mw,154.368
+struma_bev_speed,setup_slack_ns,0.007076
+struma_bev_speed,synth_cells,14671
+struma_bev_speed,timed_endpoints,32072
+struma_bev_speed,wire_length_um,337064
 struma_bev_speed_eco,bench_tile_cycles,649
-struma_bev_speed_eco,cell_area_um2,2783.98
-struma_bev_speed_eco,changed_cells_pct,1.60124
-struma_bev_speed_eco,core_area_um2,58360.6
-struma_bev_speed_eco,die_area_um2,60529.4
+struma_bev_speed_eco,cell_area_um2,4517.57
+struma_bev_speed_eco,changed_cells_pct,1.13218
+struma_bev_speed_eco,core_area_um2,60510.4
+struma_bev_speed_eco,die_area_um2,62709.3
 struma_bev_speed_eco,excepted_endpoints,8
 struma_bev_speed_eco,exceptions,6
-struma_bev_speed_eco,hold_slack_ns,0.006029
+struma_bev_speed_eco,hold_slack_ns,0.006055
 struma_bev_speed_eco,max_delays_ns,2.499
 struma_bev_speed_eco,period_ns,0.833
-struma_bev_speed_eco,power_mw,152.69
-struma_bev_speed_eco,setup_slack_ns,0.010219
-struma_bev_speed_eco,synth_cells,9881
-struma_bev_speed_eco,timed_endpoints,19482
-struma_bev_speed_eco,wire_length_um,234270
+struma_bev_speed_eco,power_mw,154.463
+struma_bev_speed_eco,setup_slack_ns,0.006133
+struma_bev_speed_eco,synth_cells,14671
+struma_bev_speed_eco,timed_endpoints,32072
+struma_bev_speed_eco,wire_length_um,337311

@@ -985,6 +985,69 @@ are estimates, because their timing views are typical only.
      - 0
      - 0
      - 50,246
+   * - 37, eight-entry buffer, 9 um east strip
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - +73 at placement
+     -
+     - not routed
+     - 322 gcell edges
+     -
+     -
+   * - 37, 16 um east strip, entry gates on push
+     - ``struma_bev``
+     - ``8_global_route``, stopped
+     - -82.0
+     - -3,054.8
+     - not routed
+     - 0
+     -
+     -
+   * - 37, 16 um east strip, entry gates on accept
+     - ``struma_bev``
+     - ``final``
+     - +32.3
+     - 0
+     - +8.7
+     - 0
+     -
+     -
+   * - 38, sign-off, speed
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +27.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 51,939
+   * - 38, speed_eco
+     - ``struma_bev``
+     - ECO, stopped on 6.02% of cells changed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 39, closing sign-off, speed
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +7.1
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 51,961
+   * - 39, closing sign-off, speed_eco
+     - ``struma_bev``
+     - ``final``, sign-off
+     - +6.1
+     - 0
+     - +6.1 (10 ps uncertainty)
+     - 0
+     - 0
+     - 51,979
 
 The pictures ``doc/images/routed_top.png`` and
 ``doc/images/grid_congestion.png`` are made by ``make layout-images``, the top
@@ -995,4 +1058,5 @@ rebuilt byte for byte. ``make area-images`` makes
 the same way from the area revision; those committed come from run 30,
 and run 31 made them again byte for byte. ``make speed-images`` makes
 ``doc/images/routed_top_speed.png`` and ``doc/images/grid_congestion_speed.png``
-from the speed revision of run 36.
+from the speed revision, the top of run 39 and the grid of run 36, which
+runs 38 and 39 rebuilt unchanged.
