@@ -157,9 +157,14 @@ Every tile gives exactly 256 beats, in cell order. Beat j carries cell 2j in
 bits 255:0 and cell 2j+1 in bits 511:256. A cell is four 64-bit fields, sweep
 slot 0 in the lowest, each the channel-wise maximum of the features of every
 pillar of that sweep that fell in the cell, or zero if none did. Cell
-c = 32 * row + col. The beats of a tile follow each other at one a cycle while
-``m_axis_bev_tready`` is high, and no beat is lost or repeated under any
-pattern of ``tready``.
+c = 32 * row + col. No beat is lost or repeated under any pattern of
+``m_axis_bev_tready``.
+
+In release 1.4 the beats of a tile follow each other at one a cycle while
+``tready`` is high, under any pattern of stalls. In releases 1.0 to 1.3 a stall
+that fills the two-entry output buffer costs the grid's 7-cycle resend loop
+(section Partition ports), and up to six cycles with ``tready`` high and no
+beat can follow it.
 
 AXI4-Lite slave
 ---------------
@@ -185,7 +190,8 @@ sees ``s_axil_arvalid``: ``s_axil_arready`` is high in the cycle after one in
 which ``s_axil_arvalid`` was high, while no read response waits. A read that
 is held through ``axil_rst_n`` is taken in the first cycle after release, as
 before, and the read data is the register's value at the edge of the take.
-Every other cycle count of this document is the same in release 1.4.
+Apart from this read take and the output stream under stalls (section Output
+stream), every cycle count of this document is the same in release 1.4.
 
 .. list-table::
    :header-rows: 1
